@@ -218,7 +218,7 @@ A refused write changes nothing.
 Register map
 ------------
 
-Addresses are byte offsets. Unlisted bits read zero and ignore writes.
+Addresses are byte offsets. Unlisted bits read zero and ignore writes. A write to a read-only register ends OKAY and changes nothing. Registers read back what was written, including index bits 9:8 of STAGE_ENTRY for a hot target.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ Addresses are byte offsets. Unlisted bits read zero and ignore writes.
      - STAGE_INJECT
      - clk
      - RW
-     - Error injection for the next push. 5:0 and 13:8: two codeword positions of the low half word, enabled by bits 6 and 14. 21:16 and 29:24: two positions of the high half word, enabled by bits 22 and 30. Each enabled position is flipped in the pushed codeword. Cleared by every accepted push.
+     - Error injection for the next push. 5:0 and 13:8: two codeword positions of the low half word, enabled by bits 6 and 14. 21:16 and 29:24: two positions of the high half word, enabled by bits 22 and 30. Each enabled position is flipped in the pushed codeword, once even if both positions of a half word are equal. Cleared by every accepted push.
    * - 0x038
      - STAGE_PUSH
      - clk
