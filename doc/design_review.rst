@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below is a case that failed on the plan as it stood. The table gives the fix now in the specification and the test or run that covers it. Tests are runs of the top-level testbench (doc/verification.rst) unless another check is named.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - N = 4, pipe 0 ready from cycle 8, pipe 1 from 11. Pipe 0 withdraws after the handshake and presents a lookup in a window slot, which meets the window write on the single-port SRAM, so one copy misses the write.
+     - serious
+     - A pipe holds its ready until the handshake. The TSU drops and counts every lookup in a window slot from its own window state.
+     - Handshake model; run ``test=window`` (staggered readies, a lookup in every window slot, mirror agreement, window-drop count).
+   * - R2
+     - A table-mode change switched the cold bank bits between index bits 9:8 and 1:0, so 1,020 of 1,024 entries moved with no ECC flag.
+     - serious
+     - The bank is always index bits 9:8. Table mode is one live bit per table, and a table that is not live answers valid, zero data and no error.
+     - Run ``test=commit`` (cold entries loaded with their own index, a live-mode commit with N = 1, lookups from both pipes).
+   * - R3
+     - With N = 1, lookups from slots G-4 to G-1 are decoded inside the window, so switching ECC enable in the window changed up to 40 earlier results.
+     - serious
+     - A token travels with slot G, and each copy of the control values switches when the token enters its stage. Pending values are taken at the commit write, and control writes are refused during a commit.
+     - Pipeline model; run ``test=control`` (single-bit errors read from slots G-4 to G+6, commits of N = 1 to 5 toggling ECC enable).
+   * - R4
+     - G = 10, N = 2. The pipe resumes at 13 with its ready still high and its lookups were dropped as protocol errors.
+     - serious
+     - Ordinary valid and ready. After the handshake the readies are ignored, and lookups are accepted from the cycle after ``commit_done``.
+     - Run ``test=window`` (readies lowered one and two cycles after ``commit_done``, zero drops, full results in the first slot after the window).
+   * - R5
+     - A counter behind a clock gate enabled only by decodes kept its value through a 20-cycle reset.
+     - serious
+     - Every gated register has its reset inside the gate's enable (synthesis infers the gates from ``if (reset) ... else if (enable)``).
+     - Run ``test=reset_clk`` (reset mid-traffic with nonzero counters and a half-full buffer, then reads); the four-state reset run.
+   * - R6
+     - A lookup in the first cycle after ``rst_n`` rose vanished, and a reset in a 100-entry window left ``commit_done`` low for ever, so a pipe held its slots.
+     - serious
+     - ``lookup_ready`` output, pipes release slots when it falls, status on the ``hclk`` side, the cut commit specified.
+     - Run ``test=reset_clk`` (reset before the handshake and at several slots of a 128-entry window, lookups in the first three cycles after ``lookup_ready`` rises, status polls).
+   * - R7
+     - An ``hclk`` reset two cycles after a write request rose let the ``clk`` side sample reset values of the held address and data.
+     - serious
+     - Held address, data and write flag have no reset, the ``clk`` side captures them once, and a new request waits for the synchronized acknowledge to fall.
+     - Run ``test=reset_hclk`` (``hresetn`` at each ``hclk`` cycle of a write and of a read, then an access in the first cycle after reset).
+   * - R8
+     - Cold banks at R90 and R270 turned their M4 supply stripes parallel to the M5 straps, so they got no vias.
+     - serious
+     - Superseded by S4: the cold banks are upright, so the M5 straps cross their stripes like every other macro.
+     - Sign-off macros, grid and ir checks; the floorplan check (no rotated macro).
+   * - R9
+     - The window was G+1 to G+N, so every commit emptied N+1 slots for N writes.
+     - minor
+     - The window is G to G+N-1 and ``commit_done`` is high in G+N-1 (G+1 when N is 1).
+     - Run ``test=window`` (window length measured against N).
+   * - R10
+     - Seven XOR levels in one decode stage left about 23 ps at SS, and the kit update's XOR swap made it negative.
+     - minor
+     - Syndrome and error position in S5 to S6, correction in S6 to S7, with about 60 ps of margin kept for the update.
+     - Placed timing at SS on the decoder endpoints (runs/).
+   * - R11
+     - A 10 um table channel needed 69% of its row length before scan and clock buffers.
+     - minor
+     - Channels of about 12 um, with the read-data registers at the channel mouth.
+     - Density per channel after global placement (runs/).
+   * - R12
+     - The 1.6:1 ratio was applied to the core, giving a 1.586:1 die.
+     - minor
+     - The die is 1.6:1 and the core is derived from it.
+     - Floorplan check in CI; sign-off's die figures.
+   * - R13
+     - Placed instances were counted two ways, the pending control register's domain was unstated, and shift-mode hold went unrepaired because the flow held ``scan_en``.
+     - minor
+     - One count (every cell and macro but fill and decap, taps included). CONTROL is a ``clk``-domain register. The flow's SDC leaves ``scan_en`` free.
+     - runs/ table; crossings check; sign-off hold in shift mode at FF.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ready left high after one handshake is seen at once when the next batch raises ``commit_valid``, so the window opens while that pipe still presents lookups, and up to 576 of its lookups are dropped.
+     - serious
+     - A ready counts only after the TSU has seen it low since the last handshake or ``clk`` reset.
+     - Handshake model; run ``test=window`` (ready left high across two commits).
+   * - S2
+     - An AHB write in the first cycle after ``hresetn`` rises completes its address phase while the slave is still in its synchronized reset, and gets OKAY without being performed.
+     - serious
+     - An address-phase register with no reset samples the bus every cycle. It holds ``ahb_hreadyout`` low in the data phase while the slave is in reset, and the slave performs the transfer when it leaves reset.
+     - Run ``test=reset_hclk`` (write in the first cycle after reset with ``ahb_hready`` high from the fabric, then read back).
+   * - S3
+     - A five-cycle ``clk`` reset cleared the ``clk``-side synchronizer, which then saw a still-pending push request again and performed a push that had been answered with ERROR. A two-cycle reset could fall between ``hclk`` edges and set no status bit.
+     - serious
+     - The ``clk``-domain reset is stretched to at least 32 cycles, and after it the ``clk`` side ignores the request until it has seen it low.
+     - Run ``test=reset_clk`` (resets of 2 and 5 cycles during a push request).
+   * - S4
+     - The cold banks were rotated by 90 degrees. In a FinFET process the fins and gates run in one direction, so rotated SRAM bit cells cannot be built, and no check on an abstract shows it.
+     - serious
+     - The cold banks are upright, in one centre row of four face-to-face pairs between the two hot rows.
+     - Floorplan check in CI (no macro at R90 or R270).
+   * - S5
+     - Whether ECC errors of a table that is not live are counted was unstated. Random contents of an unloaded table would saturate the counters within seconds and hide real errors.
+     - minor
+     - Errors are counted only for lookups to live tables with ECC enabled.
+     - Run ``test=control`` (lookups to a table that is not live, with random contents and ECC on, count nothing).

@@ -1,0 +1,338 @@
+=========================
+Table sharing unit: plan
+=========================
+
+The table sharing unit (TSU) sits between the key-extract and action stages of one pipe pair of the switch. Each pipe presents lookups on the west edge and takes the results from the east edge seven ``clk`` cycles later, whatever table it reads. The block holds ``HOT_TABLES`` hot tables of 256 entries, mirrored so that each pipe reads its own copy, and one cold table of 1,024 entries stored once in four banks. With four hot tables a pipe gets four hot results per cycle and a cold result in alternate cycles, less the slots it gives up for commits.
+
+Tables are loaded by a batch updater. Software stages up to 128 entries over AHB-Lite on ``hclk``, and the updater then asks both pipes for a commit window and writes all replicas of the staged entries inside it, so no lookup sees part of a batch. The block is built flat, as one level (``tsu``), on ASAP7 at 1.45 GHz. We keep it flat because the two hardest paths, the cold lookup and the mirrored hot write, cross both halves in each cycle, and partition ports would sit on exactly those paths.
+
+Port and register behaviour is specified in "Table sharing unit: ports and registers". This plan covers how the design meets it.
+
+Lookup pipeline
+===============
+
+All lookups take the same seven stages. S1 registers the request at the end of the cycle in which it is presented, and S7 drives the east pins. The result is therefore seen in the seventh cycle after the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Stage
+     - Hot lookup
+     - Cold lookup
+     - Placed in
+   * - S1
+     - Request registered
+     - Request registered, phase checked
+     - West band, in the pipe's half
+   * - S2
+     - Index in the table's address register
+     - Index through the request crossbar into the bank's address register
+     - Table channel, or the bank's channel in the centre row
+   * - S3
+     - SRAM read (the address is sampled at this edge)
+     - SRAM read
+     - Macros
+   * - S4
+     - Read data registered
+     - Read data registered
+     - Mouth of the channel
+   * - S5
+     - Data carried to the east band
+     - Return crossbar picks the bank that the pipe read
+     - East band, pipe's half
+   * - S6
+     - Syndrome and error position registered with the data
+     - Same
+     - East band
+   * - S7
+     - Correction, flags and live mask, result registered
+     - Same
+     - East band, against the pins
+
+Cold bank b holds the entries whose index bits 9:8 equal b, at row index[7:0]. The mapping is fixed and does not depend on any register. Because all four banks sit in the centre row, a cold read from any bank travels the same distance to either pipe, and a remote lookup (banks 2 and 3 for pipe 0, banks 0 and 1 for pipe 1) costs no more wire than a local one.
+
+The cold phase keeps the crossbars free of conflicts. ``cold_phase`` is low in the first cycle in which ``lookup_ready`` is high and toggles in each cycle after that. Pipe 0 may issue a cold lookup only while it is low and pipe 1 only while it is high, so a bank sees at most one read per cycle and neither crossbar ever needs to stall. A cold request in the wrong phase is dropped at S1 and counted. The S5 register of each pipe knows which bank its lookup went to, because the bank number travels down the pipe with the lookup.
+
+SEC-DED and the live mask
+=========================
+
+Each 114-bit entry is stored as two 64-bit codewords of an extended Hamming (64,57) code. The clk side encodes both halves when an entry is pushed (the push encoder), and the staging SRAMs and the tables hold codewords only. On the way out the decode is split over two stages to keep margin for the kit update. S6 registers the syndrome and the error position, and S7 corrects the bit and raises the error flag. The code and its outcomes are given bit for bit in "Table sharing unit: ports and registers".
+
+Each table has a live bit. A lookup to a table that is not live still completes on schedule, with valid high, zero data and error low. ECC errors are counted only for lookups to live tables with ECC enabled, so the live bit that masks a result also masks its counts. This keeps the random contents of an unloaded table from saturating the counters, which are per pipe, 32 bits wide and saturating.
+
+Commit window
+=============
+
+Normal operation
+----------------
+
+Software stages up to 128 entries, each a target (a hot table or the cold table), an index and 114 data bits. Codewords go to the two staging SRAMs, and the targets and indices are kept in flops. A write to COMMIT makes the updater take a snapshot of the pending control values, raise ``commit_valid`` with ``commit_slots`` = N = max(1, staged count), and read its first entries ahead into the write pipeline.
+
+A pipe raises its ``commit_ready`` while ``commit_valid`` is high and keeps it high until the handshake. From the first cycle with its ready high it presents no lookups, up to and including the cycle of ``commit_done``. A ready counts only once it is armed, that is, once the TSU has seen it low since the last handshake or ``clk``-domain reset. A ready left high after one batch therefore cannot open the window of the next. The handshake is the first cycle G in which ``commit_valid`` is high and both readies are high and armed. The readies are ignored after it.
+
+The window is the N slots G to G+N-1. Entry k is written in slot G+k, in push order, and it reaches the SRAMs at the edge at which a lookup presented in that slot would have read them (S3). A hot entry writes the copies of both pipes at the same edge, across the full height of the block. A cold entry writes its one bank. Any lookup presented in a window slot is dropped and counted by the TSU from its window state, whatever the ready of that pipe says. A window write thus always has the SRAM port. ``commit_done`` is high in slot G+N-1 (G+1 when N is 1), and the pipes may present lookups again from the next cycle.
+
+Control token
+-------------
+
+A token travels down the pipeline with slot G. Each copy of the ECC-enable and live bits sits beside the logic that reads it and switches at the edge at which the token enters that stage. A lookup from slot G on sees the new values in all stages, and an earlier lookup sees the old ones throughout, even where its decode runs inside the window. Control writes are refused while a commit runs, to keep the snapshot steady under the token. We place no multicycle exception on these registers, and the ECO has none to re-check.
+
+Cut commits
+-----------
+
+A ``clk``-domain reset in any cycle ends a running commit. The entries whose writes reached the SRAMs before the reset stay in the tables, later ones are not written, and the staging buffer is emptied. STATUS records the cut on the ``hclk`` side, and software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
+
+The handshake and the pipeline are model-checked. "Commit protocol model check" states what was proved, the sizes checked and what the models leave out.
+
+Control port and crossings
+==========================
+
+The AHB-Lite slave runs on ``hclk`` in the north-west corner, under its pins. STATUS and CONFIG are ``hclk``-domain registers and answer with no wait states. STATUS holds the live in-reset bit, the sticky reset-seen and commit-cut bits, and the commit-running bit, and software can read it while the ``clk`` domain is in reset. The other registers are in the ``clk`` domain.
+
+An access to a ``clk``-domain register crosses by a four-phase request and acknowledge handshake, with two-flop synchronizers on both sides. The held address, write data and write flag have no reset. The clk side captures them once, when the synchronized request rises, and ``ahb_hreadyout`` stays low until the acknowledge returns. After an ``hclk`` reset a new request waits until the synchronized acknowledge is low. A transfer cut by an ``hclk`` reset is therefore performed as issued or not at all.
+
+Each reset is asynchronous at its port and reaches its domain through a two-flop synchronizer. All flops take a synchronous reset from that output, because ASAP7 has no scan flop with an asynchronous reset. A ``clk``-domain reset flushes the pipeline, cuts a commit, clears the staging, control and counter state, disarms both readies and holds ``lookup_ready`` low. An ``hclk``-domain reset abandons the AHB transfer in progress and clears STATUS, and leaves lookups and a running commit alone.
+
+Two details keep a reset of one domain from leaking into the other:
+
+* The ``clk``-domain reset is stretched to at least 32 ``clk`` cycles (22 ns, eleven ``hclk`` cycles), so a reset of any width is seen by the ``hclk`` side and sets STATUS. After the stretch the clk side ignores the crossing request until it has seen it low. This keeps a request that was answered with ERROR during the reset from being performed later. The clk domain accepts lookups at least 34 cycles after ``rst_n`` rises.
+* The slave keeps a small address-phase register outside the synchronized reset. It has no reset and samples ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``, the address, the write flag and the size in each ``hclk`` cycle. A transfer whose address phase falls while the slave is still in reset has its data phase held with ``ahb_hreadyout`` low, and it is performed when the slave leaves reset. AHB-Lite masters drive IDLE during reset, which leaves the register empty until the first real transfer.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 10 18
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+   * - Hot copies (2 pipes x 4 tables x 2 halves)
+     - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+   * - Cold banks (4 banks x 2 halves)
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+   * - Staged data (2 halves)
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+
+The 26 macros cover 17,576 um2. Each sits behind a wrapper (``tsu_sram_256x64``, ``tsu_sram_128x64``). We simulate with our own behavioural models in sim/, because the 256x64 model in the kit ORs a write into the stored word and the 128x64 has no model. Both macros come with a typical-only Liberty view (218 ps clock to output, 50 ps setup and hold), and any figure that runs through them is an estimate. The read-data registers load only in the cycle after a read, so that whatever an idle or writing SRAM drives never reaches a result.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 12 44
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+     - Checked at
+   * - ``func``
+     - 690 ps
+     - 2 ns
+     - 0
+     - SS (0.63 V, 100 C) and FF, setup and hold
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - SS and FF, setup and hold
+
+``clk`` and ``hclk`` are asynchronous. Uncertainty is 20 ps for setup and 8 ps for hold in both modes. OCV is applied as a 5% derate on cells and nets, and as 10% on the SRAMs because their only view is typical. Paths between the two clocks end in a synchronizer or in a register that loads only after a synchronized request. They are bounded to one ``clk`` period with no hold check. The two reset ports are bounded the same way.
+
+``clk`` enters at the centre of the west edge and has one tree, routed on M4 to M7. The SRAM clock pins hang on the register tree rather than on a separate macro tree, which lets an SRAM and its address and read-data registers share most of their clock path. The port registers on the west and east edges are balanced to within 30 ps of the mean arrival, because the port budgets count from that arrival. ``hclk`` enters on the north edge and has a small tree in the north-west corner.
+
+Clock gates are inferred by synthesis from the register enables. A gated register is written with its reset ahead of its enable, so the reset is part of the gate's enable and a gated counter or staging register clears in reset. The test enable of the gates is tied to ``scan_en``. Stage data registers are gated by the stage's valid, and the staged-address groups, counters and control registers by their write enables. Flops, clock gates and clock buffers are LVT.
+
+Test
+====
+
+The design is full scan with sixteen chains. Chains 0 to 14 hold the ``clk``-domain flops and chain 15 the ``hclk``-domain flops, and no chain mixes clocks. The RTL carries ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` with the outputs tied low. Plain flops are swapped for scan flops of the same drive and Vt after the floorplan, and the chains are stitched by location after the first global placement. The clk flops are split into fifteen strips of equal count from west to east, and each chain runs north in its strip and back south to bring both ends near the scan pins on the south edge. A synchronizer's first stage is always stitched directly before its second stage, so no chain ends on a first stage.
+
+The flow's SDC leaves ``scan_en`` free to let placement and repair see the shift paths and pad them for hold. Only the two sign-off modes hold it, by case analysis, at 0 in ``func`` and 1 in ``shift``.
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle, long side east-west, and the core is derived from it with a margin of 2.16 um (eight rows) on each side. The core is sized for 62% utilization of cells, taps and macros:
+
+   core area = (standard-cell area + 17,576 um2) / 0.62
+
+Until the first synthesis we use our estimate of 5,000 um2 of standard cells, scan flops and taps included. That gives a core of 36,413 um2, a die of 247.0 x 154.4 um and a core of 242.7 x 150.1 um. These are estimates to be replaced by the figures of the first synthesis run, whose record in runs/ gives the die that the outline is frozen at.
+
+The arrangement follows the data flow, from west to east, with pipe 0 in the north half and pipe 1 in the south half::
+
+                   ahb_*, hclk, hresetn
+                +------------+-----------------------------------------+----------+
+                | AHB slave  |   T0|c|T0  T1|c|T1  T2|c|T2  T3|c|T3    |          |
+   p0_req_*     | ingress 0  |             pipe 0 hot row              |          | p0_rsp_*
+                |            |     - - - - - - channel - - - - - -     |          |
+   commit_*,    |  staging   |   B0|c|B0  B1|c|B1  B2|c|B2  B3|c|B3    |   east   |
+   clk, rst_n   |  updater   |                cold row                 |   band   |
+                |            |     - - - - - - channel - - - - - -     | S5 to S7 |
+   p1_req_*     | ingress 1  |   T0|c|T0  T1|c|T1  T2|c|T2  T3|c|T3    |          | p1_rsp_*
+                |            |             pipe 1 hot row              |          |
+                +------------+-----------------------------------------+----------+
+                  west band                 scan_*
+
+Tn and Bn are the two halves of hot table n and cold bank n, and c is the 12 um channel between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Region
+     - Contents
+     - Size
+   * - North hot row
+     - The pipe 0 copies of tables 0 to 3, each a face-to-face pair (low half MY, high half R0) around a 12 um channel with the address, write-data and hold-buffer cells. Read-data registers at the mouth of the channel.
+     - 42 um tall, against the north core edge
+   * - Centre row
+     - Cold banks 0 to 3 from west to east, upright, as four pairs like the hot tables. The bank channels hold the request crossbar and bank registers.
+     - 42 um tall, centred on the half line
+   * - South hot row
+     - The pipe 1 copies, arranged as the north row
+     - 42 um tall, against the south core edge
+   * - West band
+     - S1 of both pipes (pipe 0 north, pipe 1 south), the updater and push encoder, the two staging SRAMs on the west edge at the centre with a 6.48 um gap for the commit and clock pins, the AHB slave and crossing in the north-west corner
+     - About 25 um wide
+   * - East band
+     - S5 to S7 and the ten decoders of each pipe, output registers in a column against the pins
+     - About 30 um wide
+
+No macro is rotated. ASAP7 is a FinFET process, whose SRAM bit cells can only be built with the fins in one direction, and R90 and R270 are not legal. The macros carry a 1.08 um halo, which leaves 9.8 um of rows in each 12 um table channel, about 1,520 um of row length per channel.
+
+The rows fit with little to spare. Across the core, four pairs take 4 x (2 x 16.72 + 12) = 181.8 um, and with the two bands the core must be at least 236.8 um wide. The estimate gives 242.7 um, and the pairs are spread with about 2 um between them. Down the core, three rows take 126 um out of 150.1 um, which leaves 24.1 um for the two horizontal channels, about 12 um each. These channels take the hot read-data registers and the repeaters of the east-west buses, which run over the macros on M5 to M7 (the macros block M1 to M4). With fewer hot tables the hot rows get shorter, but the cold row still sets the width. Note that the rows set a floor under the die. Below about 3,900 um2 of standard cells the core can no longer hold them at 62%, and the die stays at 241.1 x 150.7 um with a lower utilization.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - West, north half
+     - ``p0_req_*``
+     - M4, M6
+     - 47
+   * - West, centre
+     - ``commit_*``, ``cold_phase``, ``lookup_ready``, ``clk``, ``rst_n``
+     - M4, M6
+     - 16
+   * - West, south half
+     - ``p1_req_*``
+     - M4, M6
+     - 47
+   * - East, north half
+     - ``p0_rsp_*``
+     - M4, M6
+     - 580
+   * - East, south half
+     - ``p1_rsp_*``
+     - M4, M6
+     - 580
+   * - North, above the west band
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - M5, M7
+     - 95
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - 33
+
+The east edge carries the results in the action stages' bit order. Each half runs from north to south with hot table 0 (valid, error, then data bits 0 to 113), the other hot tables in turn, and then the cold result (valid, error, data). Pins alternate between M4 and M6. On the estimated die the edge has 148.1 um between its 1 um corner keep-outs, which is 3,084 M4 tracks at 48 nm and 2,313 M6 tracks at 64 nm. The 580 pins on each layer take one track in every 5.3 on M4 and one in every 4.0 on M6, so the 1,160 result pins fit with room left for pin access.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - Rails along the cell rows
+     - 0.018 on each row
+   * - M5
+     - Straps across the macros' horizontal M4 supply stripes, joined to them by a macro grid
+     - 0.12 at 5.4
+   * - M6
+     - Straps
+     - 0.288 at 5.4
+   * - M7
+     - Straps
+     - 0.544 at 10.8
+   * - M8, M9
+     - Mesh, with the block's supply pins on M9
+     - 1.6 at 21.6
+
+Signals use M1 to M7, and M8 and M9 carry power only. With the cold banks upright, the M5 straps cross the M4 supply stripes of all 26 macros, about three VDD and VSS pairs per macro. The flow sets a resistance for M8 and M9 before the grid is built, because the kit gives them none and the drop analysis stops without it.
+
+Static IR is judged per rail (VDD drop and VSS rise) at 2.5% of the supply, from the block's M9 pins, with each SRAM counted at 4 mW. In a hierarchy the limit would be shared out between the levels, because their drops add. The TSU is one flat level, so it takes the whole 2.5% at its supply pins, and chip integration must budget the drop above them.
+
+Timing budgets
+==============
+
+All figures are at SS, 0.63 V, 100 C, on the 690 ps ``clk`` period or the 2 ns ``hclk`` period, with 20 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - West pin to S1
+     - 690 - 250 - 20 = 420 ps, less setup and skew
+   * - S7 to east pin
+     - 690 - 275 - 20 = 395 ps, including clock to output
+   * - Commit, ``cold_phase``, ``lookup_ready``
+     - 690 - 345 - 20 = 325 ps, in and out
+   * - AHB-Lite
+     - 2000 - 1100 - 20 = 880 ps, in and out
+   * - S1 to S2, S4 to S5, write bus
+     - Wire stages of 170 to 230 um (west band to the far channels, channel mouths to the east band), each within one buffered hop of 240 um
+   * - S2 to S3
+     - SRAM setup 50 ps x 1.10 = 55 ps, leaving 615 ps for clock to output and the channel wire
+   * - S3 to S4
+     - SRAM clock to output 218 ps x 1.10 = 240 ps, leaving 430 ps for the wire to the channel mouth, setup and skew
+   * - S5 to S6
+     - Return crossbar, syndrome and error position, about nine levels
+   * - S6 to S7
+     - Correction, flags and live mask, then the result register at the pins
+
+Before the RTL is frozen, placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must show no path worse than -35 ps (5% of the period).
+
+Kit-update margins
+------------------
+
+The kit update reaches the design through the ECO, and the latency leaves no room for another stage. The frozen design must therefore carry the margin for it. The added wire capacitance (8% on M2 to M5, 5% on M6 and M7) costs a 240 um buffered hop less than 10 ps. Swapping XOR2 and XNOR2 at xp5 and x1 for x2 costs 7 to 9 ps a level. A syndrome bit is a five-level XOR tree and the overall parity a six-level one. A decode stage can thus lose about 54 ps, and the push encoder about the same. We keep about 35 ps of setup margin on the wire stages (S1 to S2, S4 to S5 and the write bus), which also covers the detours of rerouted nets, and about 60 ps on the decoder stages and the push encoder.
+
+The ECO must also leave at least 95% of the standard cells where they were. An x1 XOR fits into the x2 footprint, but an xp5 needs two more sites. Since the decoders hold most of the XOR cells, placement keeps free sites spread through the decoder regions of the east band so that each swap can be legalized next to its cell. SLVT flops, latches and clock gates are banned by the update too, but the design uses none.
+
+Size
+====
+
+We count placed instances as every standard cell and macro in the routed database except fill and decap cells, taps included. Our bottom-up estimate for four hot tables is about 9,000 flops and 20 decoders of about 400 cells, roughly 30,000 synthesized cells, and 45,000 to 55,000 placed instances once hold buffers, repair, the clock trees and taps are added. Two hot tables would take roughly a third off that.
+
+The specification plans about 72,000 placed instances. The first synthesis counts cells and predicts placed instances, and ``HOT_TABLES`` is then set within 2 to 4 to come nearest 72,000. On the estimate it stays at 4, which is the largest legal value, and the planned size is corrected to what the design measures. Nothing is added to reach a size. The count, the prediction and the chosen value are recorded in runs/ with the first synthesis run, and the count is taken again at sign-off.
+
+Hierarchy
+=========
+
+The TSU is one flat level with no partitions, so flat timing across a hierarchy does not apply.
