@@ -26,7 +26,7 @@ Clocks and resets
      - in
      - Reset of the ``hclk`` domain, active low, asynchronous at the port.
 
-Each reset passes a two-flop synchronizer into its own domain. The ``clk`` domain then stays in reset for at least 32 ``clk`` cycles after ``rst_n`` is seen high, so a reset of any width is seen by the ``hclk`` side. Both clocks must run during reset.
+Each reset passes a two-flop synchronizer into its own domain, so each reset port must be held low for at least two cycles of its clock. The ``clk`` domain then stays in reset for at least 32 ``clk`` cycles after ``rst_n`` is seen high, so a reset of any width is seen by the ``hclk`` side. Both clocks must run during reset.
 
 Lookup ports
 ============
@@ -198,12 +198,12 @@ Where requests meet
 Effects of a reset on a commit
 ------------------------------
 
-A ``clk``-domain reset in any cycle ends a running commit. ``commit_valid`` and ``commit_done`` go low, ``lookup_ready`` goes low, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
+A ``clk``-domain reset in any cycle ends a running commit. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
 
 AHB-Lite port
 =============
 
-The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles.
+The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
 
 An access ends with a two-cycle ERROR response when:
 
@@ -336,7 +336,7 @@ Addresses are byte offsets. Unlisted bits read zero and ignore writes. A write t
 
 A counter write and a count in the same cycle leave the counter at zero. A counter read can be up to a few cycles old, because the crossing takes it once the request is seen. Counters count a lookup's errors when its result leaves the east pins, so a read that follows a lookup by a dozen ``clk`` cycles includes it.
 
-STATUS bit 3 is set when a COMMIT write ends OKAY and cleared when the commit ends or is cut. Bit 2 is set when the ``clk`` domain enters reset while bit 3 is set.
+STATUS bit 3 is set when a COMMIT write ends OKAY and cleared a few ``hclk`` cycles after the commit ends or is cut. Bit 2 is set when the ``clk`` domain enters reset while bit 3 is set. Bit 1 reads high while bit 0 is high, whatever its sticky state.
 
 Resets
 ======
@@ -354,7 +354,7 @@ Resets
 First accepted cycle after each reset:
 
 * ``clk``: the first cycle in which ``lookup_ready`` is high. It is at least 34 cycles after ``rst_n`` rises, and lookups and armed readies are accepted from that cycle on.
-* ``hclk``: a transfer may start in the first cycle after ``hresetn`` rises. Its address phase is recorded even while the slave is still in reset, ``ahb_hreadyout`` is held low in its data phase, and it is performed when the slave leaves reset. ``ahb_hreadyout`` is high during reset.
+* ``hclk``: a transfer may start in the first cycle after ``hresetn`` rises. Its address phase is recorded even while the slave is still in reset, ``ahb_hreadyout`` is held low in its data phase, and it is performed when the slave leaves reset. ``ahb_hreadyout`` is high during reset, from the second ``hclk`` edge after ``hresetn`` falls.
 * ``clk``-domain registers: an access is accepted once STATUS bit 0 reads 0, which the ``hclk`` side sees a few ``hclk`` cycles after ``lookup_ready`` rises.
 
 Test ports
