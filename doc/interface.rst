@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Table sharing unit: ports and registers
-=====================================
+=======================================
 
 This is what the table sharing unit (TSU) shows at its ports and registers. A testbench written from this page alone should be able to predict every output. ``H`` is the ``HOT_TABLES`` parameter (4 in this build, legal range 2 to 4). Cycle numbers count ``clk`` rising edges, and "cycle c" is the clock period that ends with edge c+1, in which the TSU samples its inputs.
 
@@ -163,12 +163,13 @@ Normal commit
 -------------
 
 1. Software writes COMMIT. The TSU takes a snapshot of the pending control values (CONTROL), raises ``commit_valid`` with ``commit_slots`` = N = max(1, staged count), and holds both until the handshake.
-2. A pipe raises its ready while ``commit_valid`` is high and holds it until the handshake. From the first cycle in which its ready is high it presents no lookups, up to and including the cycle in which ``commit_done`` is high.
+2. A pipe raises its ready while ``commit_valid`` and ``lookup_ready`` are high and holds it until the handshake. From the first cycle in which its ready is high it presents no lookups, up to and including the cycle in which ``commit_done`` is high. After a handshake or a ``clk`` reset the pipe lowers its ready for at least one cycle with ``lookup_ready`` high before it raises it again, because a ready that was never seen low does not count (step 3).
 3. A ready is armed once the TSU has seen it low, in a cycle with ``lookup_ready`` high, since the last handshake or reset. The handshake is the first cycle G in which ``commit_valid`` is high and both readies are high and armed. ``commit_valid`` is low from cycle G+1. After the handshake the readies are ignored until they have been low again.
 4. The window is the N slots G to G+N-1. Staged entry k (0 to N-1, in push order) is written in slot G+k: it reaches the SRAMs at the edge at which a lookup presented in slot G+k would have read them. A hot entry writes the copies of both pipes at the same edge. A cold entry writes its one bank.
 5. ``commit_done`` is high for one cycle, in slot G+N-1, or in G+1 when N is 1.
 6. Lookups presented before G see the old table contents and the old control values. Lookups presented after the window see all of the batch and the new control values (ECC enable and live bits take effect for lookups presented in slot G and later).
 7. The staged count is zero from the cycle after ``commit_done``, and the batch's entries are gone from the staging buffer.
+8. The commit runs from the COMMIT write until two cycles after ``commit_done``, when its last entry has left the table channels. COMMIT reads 1 in that span, and writes that a running commit refuses (see below) end with ERROR.
 
 When both pipes raise ready in the same cycle, their runs of empty slots are N long (two when N is 1).
 
@@ -198,7 +199,7 @@ Where requests meet
 Effects of a reset on a commit
 ------------------------------
 
-A ``clk``-domain reset in any cycle ends a running commit. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
+A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is reported as a cut, even when it comes after the last write has landed. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
 
 AHB-Lite port
 =============

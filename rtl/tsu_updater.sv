@@ -63,6 +63,7 @@ module tsu_updater #(
   logic [63:0]                high_read;
 
   logic [1:0]                 preload;
+  logic [1:0]                 done_delay;
   logic [7:0]                 remaining;
   logic [6:0]                 entry_pointer;
   logic [1:0]                 ready_armed;
@@ -178,12 +179,22 @@ module tsu_updater #(
   );
 
   // Commit sequence
+  // The commit counts as running until two cycles after commit_done, when
+  // the last entry has left the table channels' write registers. A reset
+  // before then can still stop a write, so it must be reported as a cut.
+  always_ff @(posedge clk) begin
+    if (clk_reset)
+      done_delay <= '0;
+    else
+      done_delay <= {done_delay[0], commit_done};
+  end
+
   always_ff @(posedge clk) begin
     if (clk_reset)
       commit_running <= 1'b0;
     else if (commit)
       commit_running <= 1'b1;
-    else if (commit_done)
+    else if (done_delay[1])
       commit_running <= 1'b0;
   end
 
