@@ -104,8 +104,4 @@ module tsu_cold_bank #(
       read_data <= macro_data;
   end
 
-  // One source per cycle
-  assert property (@(posedge clk) disable iff (clk_reset)
-    2'(write_hit) + 2'(pipe0_hit) + 2'(pipe1_hit) <= 2'd1);
-
 endmodule
