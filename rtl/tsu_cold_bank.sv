@@ -104,4 +104,10 @@ module tsu_cold_bank #(
       read_data <= macro_data;
   end
 
+  // One source per cycle
+  // The disable also covers an unknown reset, which four-state runs show
+  // before the synchronized reset has arrived.
+  assert property (@(posedge clk) disable iff (clk_reset !== 1'b0)
+    2'(write_hit) + 2'(pipe0_hit) + 2'(pipe1_hit) <= 2'd1);
+
 endmodule
