@@ -1,0 +1,41 @@
+# Targets of the specification that the sign-off command does not measure
+
+CHECKS_OUT := build/checks
+CHECKS_LEF = $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_KIT)/lef/fakeram_256x64.lef $(FLOW_KIT)/lef/fakeram7_128x64.lef
+CHECKS_REPORT ?= $(SIGNOFF_OUT)/tsu/report.json
+CHECKS_BENCH_LOGS ?= $(SIGNOFF_OUT)/tsu/bench
+
+.PHONY: checks checks-bad
+
+# Every check runs even after one has failed, so that all five figures are seen.
+checks:
+	@mkdir -p $(CHECKS_OUT)
+	@set -o pipefail; { \
+		status=0; \
+		python3 checks/slvt_share.py $(TSU_BUILD)/final/$(TSU_TOP).def || status=1; \
+		python3 checks/instance_count.py $(TSU_BUILD)/final/$(TSU_TOP).def rtl/tsu.sv || status=1; \
+		python3 checks/outline.py $(TSU_BUILD)/floorplan/$(TSU_TOP).def $(CHECKS_LEF) || status=1; \
+		python3 checks/ir_drop.py $(CHECKS_REPORT) || status=1; \
+		python3 checks/latency.py $(CHECKS_BENCH_LOGS) || status=1; \
+		exit $$status; \
+	} 2>&1 | tee $(CHECKS_OUT)/checks.txt
+
+# $(call check_must_fail,SCRIPT AND INPUTS,WORDS OF THE EXPECTED FAIL LINE)
+define check_must_fail
+	@if python3 $(1) > $(CHECKS_OUT)/bad.txt 2>&1; then \
+		cat $(CHECKS_OUT)/bad.txt; echo "checks-bad: $(firstword $(1)) passed a bad input"; exit 1; fi
+	@grep -q '^FAIL .*$(2)' $(CHECKS_OUT)/bad.txt || { \
+		cat $(CHECKS_OUT)/bad.txt; echo "checks-bad: $(firstword $(1)) failed for another reason"; exit 1; }
+	@cat $(CHECKS_OUT)/bad.txt
+endef
+
+# Each bad case must fail for its own reason, not because it could not be read.
+checks-bad:
+	@mkdir -p $(CHECKS_OUT)
+	$(call check_must_fail,checks/slvt_share.py tests/cases/checks_slvt_heavy.def,37.50% SLVT)
+	$(call check_must_fail,checks/instance_count.py tests/cases/checks_slvt_heavy.def tests/cases/checks_hot_tables_3.sv,with HOT_TABLES below 4)
+	$(call check_must_fail,checks/outline.py tests/cases/checks_outline_ratio.def $(CHECKS_LEF),missed: ratio$$)
+	$(call check_must_fail,checks/ir_drop.py tests/cases/checks_ir_3pct.json,VDD 3%)
+	$(call check_must_fail,checks/latency.py tests/cases/checks_latency_8.txt,remote cold 8 cycles)
+	$(call check_must_fail,checks/latency.py tests/cases/checks_latency_missing.txt,no FIGURE latency_cold_remote_cycles)
