@@ -131,3 +131,96 @@ An entry is loaded by writing STAGE_INJECT, STAGE_ENTRY (target in bits 18:16, i
      - Result data with ECC disabled (the stored data bits)
 
 The expected values assume that the target table is live. The generator produced them with this sequence, which the testbench can follow: push batch 0, commit with CONTROL = 0x1F1 (ECC and every table live), look up with ECC enabled, commit with nothing staged and CONTROL = 0x1F0, look up with ECC disabled, and then do the same for batch 1. With ECC disabled the error bit is low and nothing is counted. Every line gives the same result on both pipes.
+
+Testbench
+=========
+
+tb/tsu_tb.sv is the self-checking top-level testbench, written from doc/interface.rst. It holds one ``tsu`` with default parameters as ``dut`` and drives it only through its ports. tb/tsu_tb_pkg.sv holds the register map and the bench's own SEC-DED encoder and decoder, and tb/bench.f lists the sources. Every run starts by checking that encoder and decoder against all 512 lines of tests/cases/secded_vectors.hex. A vector file that is missing, or that does not hold exactly the stated number of lines, fails the run.
+
+``clk`` runs at the period given by ``+period_ns`` and ``hclk`` at 2 ns, with an odd phase offset that ``+seed`` moves. Inputs change 30% of a period after the clock edge, and outputs are sampled 15% of a period before the next edge. Every random choice comes from the bench's own generator, so a run draws the same values in every simulator.
+
+How it checks
+-------------
+
+The bench keeps a shadow of every stored codeword, including the flips that STAGE_INJECT put there, and applies a batch to it at the handshake slot G. At each lookup it predicts the result from the shadow and from the control values in force, and files the prediction under the cycle seven cycles later. Each result port is then compared in that cycle: valid, data and error bit when a result is due, and valid, data and error all zero when it is not. The same prediction accumulates the expected corrected, uncorrectable, window-drop and phase-drop counts. The counters are read over AHB after at least 16 quiet cycles and must match exactly.
+
+Two pipe models raise ``commit_ready_pn`` a set number of cycles after they see ``commit_valid``, stop their lookups until ``commit_done``, and lower their readies a set number of cycles later. The bench tracks arming and predicts the handshake cycle G, the window and the ``commit_done`` cycle, and it fails on any other ``commit_valid``, ``commit_slots`` or ``commit_done``. Runs can make a pipe break the rules: present lookups in every slot, withdraw its ready after G, leave its ready high after a handshake or through a reset, or present one lookup at a chosen slot after G.
+
+The AHB-Lite master issues single or pipelined transfers. It drives ``ahb_hready`` as a fabric would, from ``ahb_hreadyout`` only while the TSU owns the data phase and high otherwise, and it drives IDLE while ``hresetn`` is low. Every response is checked against a register model, including the two-cycle shape of ERROR.
+
+The bench reads the specification as follows where the port behaviour leaves a margin of a few cycles:
+
+* Results due in the four cycles after ``rst_n`` falls may still appear and must then be right. Later ones must not appear. A lookup presented after ``rst_n`` falls and before ``lookup_ready`` falls expects no result.
+* The TSU can still open a window in the cycles between ``rst_n`` falling and its synchronized reset. Entries within five slots of a cut may or may not have landed. The entries that did land must be a leading part of the batch, both copies must agree, and STATUS bit 2 must be set when any entry is missing.
+* A push issued after ``rst_n`` falls must end with ERROR. A push whose request was already under way may end with OKAY, because it can land before the reset empties the buffer. Either way STAGE_COUNT reads 0 afterwards.
+* ``ahb_hreadyout`` must be high from the fourth ``hclk`` cycle of an ``hclk`` reset.
+* Two equal STAGE_INJECT positions in one half word are not used.
+
+Runs
+----
+
+The clk cycles and times below are for the RTL in Verilator 5.046 on this machine, about 6 s for all eleven runs. The same runs pass in the team's four-state simulator (see tools/README.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+     - clk cycles
+     - Seconds
+   * - ``+test=workload``
+     - Loads 112 entries with some single-bit errors, turns every table live with ECC on, and presents every allowed lookup on both pipes for 1,000 cycles after warm-up. Prints ``FIGURE pipe_results_per_kcycle`` for the lower pipe (4,500 expected) and checks the counters. This run gives the activity for power.
+     - 17,776
+     - 0.3
+   * - ``+test=load``
+     - A one-entry commit, then both batches of tests/cases/load_entries.hex as 128-entry commits, each followed at once by a second commit. Every line of tests/cases/lookup_expect.hex is read from both pipes with ECC on and again after a commit that turns ECC off, and the model's prediction is compared with the bench's.
+     - 40,898
+     - 0.7
+   * - ``+test=cold_map``
+     - Review case R2. All 1,024 cold entries are loaded with their own index in eight 128-entry commits and read from both pipes while the cold table is not live and again after a live-mode commit with N = 1.
+     - 77,382
+     - 1.2
+   * - ``+test=window``
+     - R1 (readies raised three cycles apart, a lookup in every window slot, pipe 0 withdrawing after G, window drops counted, both copies read back), R4 (readies lowered one and two cycles after ``commit_done``, a full set of lookups in the first slot after the window, no drops), R9 (commits of 1, 3 and 5 entries under full traffic, each emptying exactly N slots, two when N is 1) and the ready left high from the last handshake, with pipe 0's lookups answered meanwhile.
+     - 14,866
+     - 0.2
+   * - ``+test=ecc_switch``
+     - R3. Commits of N = 1 to 5 toggle ECC enable under full traffic on entries with single-bit errors, with pipes that present lookups in every slot on odd N. Counters are checked after each commit. Also single, double and both-half errors through STAGE_INJECT, and two tables that are not live, one holding double errors and one never written, answering valid, zero and silent with ECC on.
+     - 16,553
+     - 0.3
+   * - ``+test=protocol +seed=4``
+     - Cold lookups in the wrong phase, inside and outside a window, the 129th push, a push, control write and commit during a commit, illegal targets, unmapped addresses, sizes other than a word, IDLE and BUSY, a transfer to another slave, pipelined transfers, unlisted bits and accesses to ``clk``-domain registers while that domain is in reset.
+     - 17,626
+     - 0.5
+   * - ``+test=clk_reset +seed=5``
+     - R5 and R6. A reset under full traffic with nonzero counters and 64 staged entries, with lookups kept up through it and present in the first three cycles of ``lookup_ready``, then counters, STAGE_COUNT and control reading 0. A reset while ``commit_valid`` waits for the readies. Resets of 2 and 5 cycles during a push, with STATUS polled across them. H1 with a ready held through the reset, and H3 with ``hclk`` stopped through the reset.
+     - 25,209
+     - 0.6
+   * - ``+test=cut_commit``
+     - R6 and H6. Resets swept from G-2 to after the last write for windows of one and two entries, and at slots 0, 1, one between 64 and 103, and 120 of 128-entry windows. Each is followed by reads of the whole batch from both pipes and a check of STATUS.
+     - 51,846
+     - 1.1
+   * - ``+test=hclk_reset +seed=1``
+     - R7. ``hresetn`` is asserted at each of the first 12 ``hclk`` cycles of a ``clk``-domain write and of a read, with an access in the first cycle after it. Then writes in the first cycle after reset with the fabric's HREADY high, H4 (a commit write cut by ``hresetn`` and another right after it), and ``hclk`` resets during a commit under traffic.
+     - 14,614
+     - 0.2
+   * - ``+test=hclk_reset +seed=2``
+     - The same at another ``hclk`` phase.
+     - 14,614
+     - 0.4
+   * - ``+test=model_cases``
+     - The model-check cases P1 to P4, H2 and H5 as directed cases, with the lookups placed at their slots after G.
+     - 10,565
+     - 0.3
+
+Running one
+-----------
+
+The bench builds once and then runs once for each set of plusargs, from the repository root::
+
+    verilator --binary --timing --timescale 1ns/1ps -j 2 -f tb/bench.f --top tsu_tb -Mdir build/tb/obj -o tsu_tb
+    build/tb/obj/tsu_tb +test=window +period_ns=0.69
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error after the lines that say what differed and in which ``clk`` cycle. Each run also prints ``FIGURE cycles N``. ``+cases=DIR`` reads the vector files from another folder. A watchdog stops a run at 200,000 ``clk`` cycles.
+
+The bench does not reach the 16-bit or 32-bit counter saturation, which would take at least 65,536 dropped lookups.
