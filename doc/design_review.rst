@@ -25,12 +25,12 @@ First review
      - A table-mode change switched the cold bank bits between index bits 9:8 and 1:0, so 1,020 of 1,024 entries moved with no ECC flag.
      - serious
      - The bank is always index bits 9:8. Table mode is one live bit per table, and a table that is not live answers valid, zero data and no error.
-     - Run ``test=commit`` (cold entries loaded with their own index, a live-mode commit with N = 1, lookups from both pipes).
+     - Run ``test=cold_map`` (all 1,024 cold entries loaded with their own index, a live-mode commit with N = 1, lookups from both pipes).
    * - R3
      - With N = 1, lookups from slots G-4 to G-1 are decoded inside the window, so switching ECC enable in the window changed up to 40 earlier results.
      - serious
      - A token travels with slot G, and each copy of the control values switches when the token enters its stage. Pending values are taken at the commit write, and control writes are refused during a commit.
-     - Pipeline model; run ``test=control`` (single-bit errors read from slots G-4 to G+6, commits of N = 1 to 5 toggling ECC enable).
+     - Pipeline model; run ``test=ecc_switch`` (single-bit errors under full traffic, commits of N = 1 to 5 toggling ECC enable); cases P2 and P4 in run ``test=model_cases``.
    * - R4
      - G = 10, N = 2. The pipe resumes at 13 with its ready still high and its lookups were dropped as protocol errors.
      - serious
@@ -40,17 +40,17 @@ First review
      - A counter behind a clock gate enabled only by decodes kept its value through a 20-cycle reset.
      - serious
      - Every gated register has its reset inside the gate's enable (synthesis infers the gates from ``if (reset) ... else if (enable)``).
-     - Run ``test=reset_clk`` (reset mid-traffic with nonzero counters and a half-full buffer, then reads); the four-state reset run.
+     - Run ``test=clk_reset`` (reset mid-traffic with nonzero counters and a half-full buffer, then reads); the four-state reset run (``make reset-sim``).
    * - R6
      - A lookup in the first cycle after ``rst_n`` rose vanished, and a reset in a 100-entry window left ``commit_done`` low for ever, so a pipe held its slots.
      - serious
      - ``lookup_ready`` output, pipes release slots when it falls, status on the ``hclk`` side, the cut commit specified.
-     - Run ``test=reset_clk`` (reset before the handshake and at several slots of a 128-entry window, lookups in the first three cycles after ``lookup_ready`` rises, status polls).
+     - Runs ``test=clk_reset`` (reset while ``commit_valid`` waits, lookups in the first three cycles after ``lookup_ready`` rises, status polls) and ``test=cut_commit`` (resets swept across windows of 1 and 2 entries and at several slots of 128-entry windows).
    * - R7
      - An ``hclk`` reset two cycles after a write request rose let the ``clk`` side sample reset values of the held address and data.
      - serious
      - Held address, data and write flag have no reset, the ``clk`` side captures them once, and a new request waits for the synchronized acknowledge to fall.
-     - Run ``test=reset_hclk`` (``hresetn`` at each ``hclk`` cycle of a write and of a read, then an access in the first cycle after reset).
+     - Runs ``test=hclk_reset`` at two ``hclk`` phases (``hresetn`` at each of the first 12 ``hclk`` cycles of a write and of a read, then an access in the first cycle after reset).
    * - R8
      - Cold banks at R90 and R270 turned their M4 supply stripes parallel to the M5 straps, so they got no vias.
      - serious
@@ -98,17 +98,17 @@ Second review
      - A ready left high after one handshake is seen at once when the next batch raises ``commit_valid``, so the window opens while that pipe still presents lookups, and up to 576 of its lookups are dropped.
      - serious
      - A ready counts only after the TSU has seen it low since the last handshake or ``clk`` reset.
-     - Handshake model; run ``test=window`` (ready left high across two commits).
+     - Handshake model (case H1); run ``test=window`` (ready left high after a handshake, pipe 0's lookups answered meanwhile) and ``test=clk_reset`` (ready held through a reset).
    * - S2
      - An AHB write in the first cycle after ``hresetn`` rises completes its address phase while the slave is still in its synchronized reset, and gets OKAY without being performed.
      - serious
      - An address-phase register with no reset samples the bus every cycle. It holds ``ahb_hreadyout`` low in the data phase while the slave is in reset, and the slave performs the transfer when it leaves reset.
-     - Run ``test=reset_hclk`` (write in the first cycle after reset with ``ahb_hready`` high from the fabric, then read back).
+     - Run ``test=hclk_reset`` (writes in the first cycle after reset with the fabric's ``ahb_hready`` high, then read back).
    * - S3
      - A five-cycle ``clk`` reset cleared the ``clk``-side synchronizer, which then saw a still-pending push request again and performed a push that had been answered with ERROR. A two-cycle reset could fall between ``hclk`` edges and set no status bit.
      - serious
      - The ``clk``-domain reset is stretched to at least 32 cycles, and after it the ``clk`` side ignores the request until it has seen it low.
-     - Run ``test=reset_clk`` (resets of 2 and 5 cycles during a push request).
+     - Handshake model (case H3); run ``test=clk_reset`` (resets of 2 and 5 cycles during a push, STATUS polled across them).
    * - S4
      - The cold banks were rotated by 90 degrees. In a FinFET process the fins and gates run in one direction, so rotated SRAM bit cells cannot be built, and no check on an abstract shows it.
      - serious
@@ -118,4 +118,27 @@ Second review
      - Whether ECC errors of a table that is not live are counted was unstated. Random contents of an unloaded table would saturate the counters within seconds and hide real errors.
      - minor
      - Errors are counted only for lookups to live tables with ECC enabled.
-     - Run ``test=control`` (lookups to a table that is not live, with random contents and ECC on, count nothing).
+     - Run ``test=ecc_switch`` (two tables that are not live, one holding double errors and one never written, answer valid, zero data and no error with ECC on, and count nothing).
+
+Later findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - N = 2, a ``clk`` reset two cycles after ``commit_done``. Neither entry has reached the SRAMs yet, but the commit had stopped counting as running at ``commit_done``, so STATUS did not report a cut.
+     - serious
+     - The commit runs until two cycles after ``commit_done``, when its last entry has left the table channels.
+     - Handshake model (case H6); run ``test=cut_commit``.
+   * - M2
+     - A pipe that leaves its ready high after a handshake and then holds its slots for the next batch waits for ever, because a ready that was never seen low does not count.
+     - minor
+     - The interface states the pipes' rule: lower the ready for a cycle before raising it again.
+     - Handshake model (case H5); run ``test=model_cases``.

@@ -199,7 +199,7 @@ Where requests meet
 Effects of a reset on a commit
 ------------------------------
 
-A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is reported as a cut, even when it comes after the last write has landed. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
+A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is reported as a cut, even when it comes after the last write has landed. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The ``clk`` domain enters reset two or three cycles after ``rst_n`` falls, so when ``rst_n`` falls in slot G+k, entries up to about k+1 can still land, and a window can still open in those cycles. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
 
 AHB-Lite port
 =============
@@ -209,12 +209,12 @@ The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. 
 An access ends with a two-cycle ERROR response when:
 
 * the address is not in the register map, or ``ahb_hsize`` is not 2,
-* it targets a ``clk``-domain register while the ``clk`` domain is in reset (including a crossing in flight when the reset starts),
+* it targets a ``clk``-domain register while the ``hclk`` side sees the ``clk`` domain in reset,
 * it writes CONTROL while a commit runs,
 * it writes STAGE_PUSH while the buffer holds 128 entries, while a commit runs, or with an illegal target,
 * it writes COMMIT while a commit runs.
 
-A refused write changes nothing.
+A refused write changes nothing. An access that is already crossing when a ``clk``-domain reset starts may end OKAY or ERROR, because the acknowledge and the reset reach ``hclk`` through separate synchronizers. Either way the ``clk``-domain registers hold their reset values once the reset has ended, so a push that landed just before the reset is emptied with the rest of the buffer.
 
 Register map
 ------------

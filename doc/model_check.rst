@@ -183,7 +183,8 @@ The models had to fix the following. They belong in the specification.
 #. A clk-domain reset asserted after the commit write is taken and before
    the last entry has reached the SRAMs cuts the commit. Entry k is in the
    tables exactly when the reset was first asserted in cycle G+k+3 or later
-   (case H6).
+   (case H6). Here the reset is the synchronized one inside the clk domain,
+   which follows ``rst_n`` by two or three cycles.
 #. The clk side reports that span to the hclk side with a level that resets
    to 1, so it stays high through a clk reset, and falls only once the commit
    has stopped running and the write's acknowledge has been released. The
