@@ -39,3 +39,13 @@ checks-bad:
 	$(call check_must_fail,checks/ir_drop.py tests/cases/checks_ir_3pct.json,VDD 3%)
 	$(call check_must_fail,checks/latency.py tests/cases/checks_latency_8.txt,remote cold 8 cycles)
 	$(call check_must_fail,checks/latency.py tests/cases/checks_latency_missing.txt,no FIGURE latency_cold_remote_cycles)
+
+# The routed design may carry no router DRC, overflow, unrouted net, illegal
+# placement, open supply pin or negative slack that signoff/pending does not list.
+.PHONY: route-gate route-gate-bad
+route-gate: $(TSU_BUILD)/final/$(TSU_TOP).odb
+	python3 checks/route_gate.py $(TSU_BUILD)/reports/route_report.txt signoff/pending
+
+route-gate-bad:
+	@mkdir -p $(CHECKS_OUT)
+	$(call check_must_fail,checks/route_gate.py tests/cases/route_report_bad.txt /dev/null,router DRC markers 3; flow setup at SS -5 ps)
