@@ -1,9 +1,10 @@
-# Layout flow of the table sharing unit, from RTL to a placed database
+# Layout flow of the table sharing unit, from RTL to GDS
 
 TSU_TOP := tsu
 TSU_BUILD ?= build/tsu
 TSU_FILE_LIST ?= rtl/files.f
 TSU_FLOW_SDC := constraints/tsu_flow.sdc
+TSU_FUNC_SDC := constraints/tsu_func.sdc
 OPENROAD ?= openroad
 
 # sources in the order of the file list, which may name them from the
@@ -31,9 +32,10 @@ define run_stage
 	@$(2) > $(TSU_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(TSU_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-FLOW_ENV = FLOW_DIR=flow FLOW_TOP=$(TSU_TOP) FLOW_SDC=$(TSU_FLOW_SDC) FLOW_REPORTS=$(TSU_BUILD)/reports
+FLOW_ENV = FLOW_DIR=flow FLOW_TOP=$(TSU_TOP) FLOW_SDC=$(TSU_FLOW_SDC) FLOW_FUNC_SDC=$(TSU_FUNC_SDC) \
+	FLOW_REPORTS=$(TSU_BUILD)/reports
 
-.PHONY: synth floorplan place flow-check flow-check-bad flow-picture flow-sums-always
+.PHONY: synth floorplan place cts global-route route finish route-report flow-check flow-check-bad flow-picture flow-sums-always
 
 # synthesis
 SYNTH_INPUTS = $(TSU_FILE_LIST) $(TSU_SOURCES) $(TSU_FLOW_SDC) tools/synth.tcl tools/tools.mk
@@ -80,6 +82,85 @@ $(TSU_BUILD)/place/$(TSU_TOP).odb: $(TSU_BUILD)/sums/place
 	$(call run_stage,place,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/grid/$(TSU_TOP) FLOW_OUT=$(basename $@) $(PNR) flow/place.tcl)
 
 place: $(TSU_BUILD)/place/$(TSU_TOP).odb
+
+# clock trees, then setup and hold repair at SS and FF
+CTS_INPUTS = $(TSU_BUILD)/place/$(TSU_TOP).odb $(TSU_FLOW_SDC) $(TSU_FUNC_SDC) flow/settings.tcl flow/figures.tcl flow/cts.tcl
+
+$(TSU_BUILD)/sums/cts: $(TSU_BUILD)/place/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(CTS_INPUTS),$(PNR) $(FLOW_KIT))
+
+$(TSU_BUILD)/cts/$(TSU_TOP).odb: $(TSU_BUILD)/sums/cts
+	@mkdir -p $(@D)
+	$(call run_stage,cts,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/place/$(TSU_TOP) FLOW_OUT=$(basename $@) $(PNR) flow/cts.tcl)
+
+cts: $(TSU_BUILD)/cts/$(TSU_TOP).odb
+
+# Global route comes first and stops on any overflow, so that its figures
+# can be judged before the detailed route starts.
+GLOBAL_ROUTE_INPUTS = $(TSU_BUILD)/cts/$(TSU_TOP).odb $(TSU_FLOW_SDC) flow/settings.tcl flow/figures.tcl \
+	flow/global_route.tcl
+
+$(TSU_BUILD)/sums/global_route: $(TSU_BUILD)/cts/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(GLOBAL_ROUTE_INPUTS),$(PNR) $(FLOW_KIT))
+
+$(TSU_BUILD)/route/$(TSU_TOP)_global.odb: $(TSU_BUILD)/sums/global_route
+	@mkdir -p $(@D)
+	$(call run_stage,global_route,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/cts/$(TSU_TOP) FLOW_OUT=$(basename $@) \
+		$(PNR) flow/global_route.tcl)
+
+global-route: $(TSU_BUILD)/route/$(TSU_TOP)_global.odb
+
+# detailed route
+ROUTE_INPUTS = $(TSU_BUILD)/route/$(TSU_TOP)_global.odb $(TSU_FLOW_SDC) flow/settings.tcl flow/route.tcl
+
+$(TSU_BUILD)/sums/route: $(TSU_BUILD)/route/$(TSU_TOP)_global.odb flow-sums-always
+	$(call content_sum,$(ROUTE_INPUTS),$(PNR) $(FLOW_KIT))
+
+$(TSU_BUILD)/route/$(TSU_TOP).odb: $(TSU_BUILD)/sums/route
+	$(call run_stage,route,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/route/$(TSU_TOP)_global FLOW_OUT=$(basename $@) \
+		$(PNR) flow/route.tcl)
+
+route: $(TSU_BUILD)/route/$(TSU_TOP).odb
+
+# fill, then the final database, DEF and netlist
+FINISH_INPUTS = $(TSU_BUILD)/route/$(TSU_TOP).odb flow/settings.tcl flow/finish.tcl
+
+$(TSU_BUILD)/sums/finish: $(TSU_BUILD)/route/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(FINISH_INPUTS),$(PNR) $(FLOW_KIT))
+
+$(TSU_BUILD)/final/$(TSU_TOP).odb: $(TSU_BUILD)/sums/finish
+	@mkdir -p $(@D)
+	$(call run_stage,finish,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/route/$(TSU_TOP) FLOW_OUT=$(basename $@) $(PNR) flow/finish.tcl)
+
+# GDS merged by KLayout, with the SRAMs as empty cells
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_ABSTRACTS := fakeram_256x64 fakeram7_128x64
+
+$(TSU_BUILD)/sums/gds: $(TSU_BUILD)/final/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(TSU_BUILD)/final/$(TSU_TOP).def flow/gds.py,$(GDS_ABSTRACTS) $(FLOW_KIT))
+
+$(TSU_BUILD)/final/$(TSU_TOP).gds: $(TSU_BUILD)/sums/gds
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) flow/gds.py --def $(TSU_BUILD)/final/$(TSU_TOP).def --gds $@ \
+		--top $(TSU_TOP) --abstract $(GDS_ABSTRACTS))
+
+# picture of the routed layout, small enough to keep with the documents
+$(TSU_BUILD)/sums/final_picture: $(TSU_BUILD)/final/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(TSU_BUILD)/final/$(TSU_TOP).def flow/picture.tcl,$(OPENROAD))
+
+$(TSU_BUILD)/reports/final.png: $(TSU_BUILD)/sums/final_picture
+	$(call run_stage,final_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TSU_BUILD)/final/$(TSU_TOP).def \
+		PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl)
+	@test $$(stat -c %s $@) -lt 300000 || { echo "flow: $@ is 300 kB or more"; exit 1; }
+
+finish: $(TSU_BUILD)/final/$(TSU_TOP).odb $(TSU_BUILD)/final/$(TSU_TOP).gds $(TSU_BUILD)/reports/final.png
+
+# Figures of the finished layout on extracted parasitics, which route-gate
+# judges.
+route-report: $(TSU_BUILD)/final/$(TSU_TOP).odb
+	$(call run_stage,route_report,$(FLOW_ENV) FLOW_IN=$(TSU_BUILD)/final/$(TSU_TOP) \
+		FLOW_SPEF=$(TSU_BUILD)/final/$(TSU_TOP).spef FLOW_GLOBAL_ROUTE_LOG=$(TSU_BUILD)/logs/global_route.log \
+		$(PNR) flow/route_report.tcl)
+	@cat $(TSU_BUILD)/reports/route_report.txt
 
 # the placed design held to the floorplan and scan targets
 flow-check: $(TSU_BUILD)/place/$(TSU_TOP).odb

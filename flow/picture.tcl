@@ -9,6 +9,9 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and pins only: the supply straps would hide the placement
+# The supply straps, fillers and instance names would hide the placement
+# and the routing.
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_FILE)
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/Fill cell} false} -display_option {{Misc/Instances/Names} false} \
+    $::env(PICTURE_FILE)

@@ -29,6 +29,34 @@ proc read_libraries {} {
     }
 }
 
+# From the clock tree on, setup is judged at SS and hold at FF in one session.
+# The SRAMs have a typical view only, which stands in at both corners.
+set corners {ss SS ff FF}
+proc read_corner_libraries {} {
+    global platform_dir macro_masters corners
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+    define_corners {*}[dict keys $corners]
+    set lib_dir $platform_dir/lib/NLDM
+    dict for {corner tag} $corners {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+        foreach vt {LVT RVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
 # cells that layout never adds
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* SDFL* *ASAP7_75t_SRAM}
 
@@ -85,3 +113,22 @@ set sync_first_stage {*first_stage*}
 # placement
 set place_density 0.70
 set port_buffer BUFx3_ASAP7_75t_L
+
+# clock tree: LVT buffers, estimated on M5 as the trunks are routed there
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+
+# Repair aims 60 ps past the constraints, the margin that the decoder stages
+# need for the kit update's slower XOR cells and heavier wires. Hold keeps
+# 5 ps in hand, and is repaired once more on the extracted wires.
+set setup_margin 60
+set hold_margin 5
+
+# finish: the kit's plain fillers in two widths, of each Vt, since a gap
+# takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
