@@ -31,3 +31,10 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# checks against the RTL
+-include tools/equivalence.mk
+-include tools/reset_sim.mk
+
+# checks on the routed netlist
+-include tools/scan_sim.mk
