@@ -2,7 +2,7 @@
 // half word, the table-live mask and the result registers at the pins. The
 // committed ECC enable and live bits travel down the pipe with the commit
 // token, so lookups from slot G onwards see the new values and earlier ones
-// the old. Error counts leave one cycle after their results.
+// the old. Error counts leave two cycles after their results.
 
 module tsu_result_stage #(
   parameter int HOT_TABLES = 4
@@ -187,17 +187,42 @@ module tsu_result_stage #(
   assign rsp_cold_error = s7_error[COLD];
 
   // Error counts
-  logic [3:0] corrected_count;
-  logic [3:0] uncorrectable_count;
+  // The ten flags of a pipe are summed in two registered steps, low and high
+  // half words first, because a single ten-input sum missed the period.
+  logic [2:0] low_corrected_count;
+  logic [2:0] high_corrected_count;
+  logic [2:0] low_uncorrectable_count;
+  logic [2:0] high_uncorrectable_count;
 
   always_comb begin
-    corrected_count     = '0;
-    uncorrectable_count = '0;
+    low_corrected_count      = '0;
+    high_corrected_count     = '0;
+    low_uncorrectable_count  = '0;
+    high_uncorrectable_count = '0;
     for (int r = 0; r < RESULTS; r++) begin
-      for (int h = 0; h < 2; h++) begin
-        corrected_count     = corrected_count + 4'(s7_corrected[r][h]);
-        uncorrectable_count = uncorrectable_count + 4'(s7_uncorrectable[r][h]);
-      end
+      low_corrected_count      = low_corrected_count + 3'(s7_corrected[r][0]);
+      high_corrected_count     = high_corrected_count + 3'(s7_corrected[r][1]);
+      low_uncorrectable_count  = low_uncorrectable_count + 3'(s7_uncorrectable[r][0]);
+      high_uncorrectable_count = high_uncorrectable_count + 3'(s7_uncorrectable[r][1]);
+    end
+  end
+
+  logic [2:0] low_corrected;
+  logic [2:0] high_corrected;
+  logic [2:0] low_uncorrectable;
+  logic [2:0] high_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      low_corrected      <= '0;
+      high_corrected     <= '0;
+      low_uncorrectable  <= '0;
+      high_uncorrectable <= '0;
+    end else begin
+      low_corrected      <= low_corrected_count;
+      high_corrected     <= high_corrected_count;
+      low_uncorrectable  <= low_uncorrectable_count;
+      high_uncorrectable <= high_uncorrectable_count;
     end
   end
 
@@ -206,8 +231,8 @@ module tsu_result_stage #(
       corrected     <= '0;
       uncorrectable <= '0;
     end else begin
-      corrected     <= corrected_count;
-      uncorrectable <= uncorrectable_count;
+      corrected     <= 4'(low_corrected) + 4'(high_corrected);
+      uncorrectable <= 4'(low_uncorrectable) + 4'(high_uncorrectable);
     end
   end
 
