@@ -39,6 +39,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -needed_arms
 
+# Register enables become LVT clock gates. The reset term of an enable stays
+# inside the gate's enable, so a gated register still clears in reset.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+
 set sources {}
 set list_dir [file dirname $::env(SYNTH_FILE_LIST)]
 set list_file [open $::env(SYNTH_FILE_LIST)]
