@@ -36,3 +36,41 @@ foreach pair $plain {
     [$scan_flop findITerm SI] connect [dict get $connections QN]
 }
 puts "scan swap: [llength $plain] flops"
+
+# Clock gates pass the clock in shift: synthesis ties their test enable low,
+# and it goes to scan_en instead. A tie cell left with no load is removed.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net ne "NULL" && $old_net ne $scan_enable} {
+        $test_pin disconnect
+        if {[lsearch -exact $ties $old_net] < 0} {
+            lappend ties $old_net
+        }
+    }
+    $test_pin connect $scan_enable
+    incr gates
+}
+foreach net $ties {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $gates clock gates on scan_en"
