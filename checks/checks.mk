@@ -43,7 +43,7 @@ checks-bad:
 # The routed design may carry no router DRC, overflow, unrouted net, illegal
 # placement, open supply pin or negative slack that signoff/pending does not list.
 .PHONY: route-gate route-gate-bad
-route-gate: $(TSU_BUILD)/final/$(TSU_TOP).odb
+route-gate: route-report
 	python3 checks/route_gate.py $(TSU_BUILD)/reports/route_report.txt signoff/pending
 
 route-gate-bad:

@@ -168,7 +168,7 @@ The die is a 1.6:1 rectangle, long side east-west, and the core is derived from 
 
    core area = (standard-cell area + 17,576 um2) / 0.62
 
-Until the first synthesis we use our estimate of 5,000 um2 of standard cells, scan flops and taps included. That gives a core of 36,413 um2, a die of 247.0 x 154.4 um and a core of 242.7 x 150.1 um. These are estimates to be replaced by the figures of the first synthesis run, whose record in runs/ gives the die that the outline is frozen at.
+Our estimate before synthesis was 5,000 um2 of standard cells. The first synthesis (run r01) gave 5,257 um2 of cells and 693 um2 more for the scan flops, and with 9,556 taps the floorplan came to a core of 249.264 x 154.170 um (38,429 um2) and a die of 253.584 x 158.490 um, at 61.9% utilization. The outline is frozen at that die with the RTL.
 
 The arrangement follows the data flow, from west to east, with pipe 0 in the north half and pipe 1 in the south half::
 
@@ -212,7 +212,7 @@ Tn and Bn are the two halves of hot table n and cold bank n, and c is the 12 um 
 
 No macro is rotated. ASAP7 is a FinFET process, whose SRAM bit cells can only be built with the fins in one direction, and R90 and R270 are not legal. The macros carry a 1.08 um halo, which leaves 9.8 um of rows in each 12 um table channel, about 1,520 um of row length per channel.
 
-The rows fit with little to spare. Across the core, four pairs take 4 x (2 x 16.72 + 12) = 181.8 um, and with the two bands the core must be at least 236.8 um wide. The estimate gives 242.7 um, and the pairs are spread with about 2 um between them. Down the core, three rows take 126 um out of 150.1 um, which leaves 24.1 um for the two horizontal channels, about 12 um each. These channels take the hot read-data registers and the repeaters of the east-west buses, which run over the macros on M5 to M7 (the macros block M1 to M4). With fewer hot tables the hot rows get shorter, but the cold row still sets the width. Note that the rows set a floor under the die. Below about 3,900 um2 of standard cells the core can no longer hold them at 62%, and the die stays at 241.1 x 150.7 um with a lower utilization.
+The rows fit with little to spare. Across the core, four pairs take 4 x (2 x 16.72 + 12) = 181.8 um, and with the two bands the core must be at least 236.8 um wide. The core is 249.3 um wide, so the pairs are spread with about 3 um between them. Down the core, three rows take 126 um out of 154.2 um, which leaves 28.2 um for the two horizontal channels, about 14 um each. These channels take the hot read-data registers and the repeaters of the east-west buses, which run over the macros on M5 to M7 (the macros block M1 to M4). With fewer hot tables the hot rows get shorter, but the cold row still sets the width. Note that the rows set a floor under the die. Below about 3,900 um2 of standard cells the core can no longer hold them at 62%, and the die stays at 241.1 x 150.7 um with a lower utilization.
 
 Pins
 ----
@@ -254,7 +254,7 @@ Pins
      - M5, M7
      - 33
 
-The east edge carries the results in the action stages' bit order. Each half runs from north to south with hot table 0 (valid, error, then data bits 0 to 113), the other hot tables in turn, and then the cold result (valid, error, data). Pins alternate between M4 and M6. On the estimated die the edge has 148.1 um between its 1 um corner keep-outs, which is 3,084 M4 tracks at 48 nm and 2,313 M6 tracks at 64 nm. The 580 pins on each layer take one track in every 5.3 on M4 and one in every 4.0 on M6, so the 1,160 result pins fit with room left for pin access.
+The east edge carries the results in the action stages' bit order. Each half runs from north to south with hot table 0 (valid, error, then data bits 0 to 113), the other hot tables in turn, and then the cold result (valid, error, data). Pins alternate between M4 and M6. On the frozen die the edge has 156.5 um between its 1 um corner keep-outs, which is 3,260 M4 tracks at 48 nm and 2,445 M6 tracks at 64 nm. The 580 pins on each layer take one track in every 5.6 on M4 and one in every 4.2 on M6, so the 1,160 result pins fit with room left for pin access.
 
 Power grid
 ==========
@@ -330,7 +330,7 @@ Size
 
 We count placed instances as every standard cell and macro in the routed database except fill and decap cells, taps included. Our bottom-up estimate for four hot tables is about 9,000 flops and 20 decoders of about 400 cells, roughly 30,000 synthesized cells, and 45,000 to 55,000 placed instances once hold buffers, repair, the clock trees and taps are added. Two hot tables would take roughly a third off that.
 
-The specification plans about 72,000 placed instances. The first synthesis counts cells and predicts placed instances, and ``HOT_TABLES`` is then set within 2 to 4 to come nearest 72,000. On the estimate it stays at 4, which is the largest legal value, and the planned size is corrected to what the design measures. Nothing is added to reach a size. The count, the prediction and the chosen value are recorded in runs/ with the first synthesis run, and the count is taken again at sign-off.
+The specification plans about 72,000 placed instances, and ``HOT_TABLES`` is set within 2 to 4 to come nearest it. The first synthesis (run r01) counted 35,719 cells and 51,100 placed instances, and predicted 55,000 to 57,000 after the clock tree and repair, so ``HOT_TABLES`` stays at 4, the largest legal value, and the planned size is corrected to what the design measures. With clock gates (run r03) synthesis gives 28,640 cells and the routed design 49,104 placed instances. Nothing is added to reach a size. The count is taken again at sign-off.
 
 Hierarchy
 =========

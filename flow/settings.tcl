@@ -65,10 +65,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
-# Die and core follow the synthesized area until the outline is frozen with
-# the RTL ({width height} in um). The utilization counts cells, scan flops,
-# taps and macros over the core.
-set frozen_die {}
+# The outline was frozen with the RTL at the die that 62% utilization gave
+# in run r03 ({width height} in um). Without it the die follows the
+# synthesized area. The utilization counts cells, scan flops, taps and
+# macros over the core.
+set frozen_die {250.128 156.330}
 set target_utilization 0.62
 set die_aspect 1.6
 set core_margin 2.16

@@ -2,7 +2,7 @@
 Runs
 ====
 
-One line per flow run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) with the flow's SDC, 5% OCV and 20 ps setup uncertainty. Area is the die, and utilization counts cells, taps and macros over the core. A dash means the stage did not reach that figure.
+One line per flow run that decided something, newest last. Setup slacks are at SS (0.63 V, 100 C) and hold slacks at FF, with the flow's SDC, 5% OCV and 20 ps setup and 8 ps hold uncertainty. From r02 on they are on parasitics extracted with the platform's rules. Area is the die, and utilization counts cells, taps and macros over the core. A dash means the stage did not reach that figure.
 
 .. list-table::
    :header-rows: 1
@@ -25,3 +25,21 @@ One line per flow run that decided something, newest last. Slacks are at SS (0.6
      - \-
      - 253.6 x 158.5, 63.2%
      - r01_first_placement.rst
+   * - r02
+     - detailed route and GDS
+     - +86.1
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 253.6 x 158.5, 64.7%
+     - r02_first_route.rst
+   * - r03
+     - detailed route and GDS, with clock gates
+     - +70.3
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 253.6 x 158.5, 64.9%
+     - r03_clock_gates.rst
