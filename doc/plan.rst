@@ -336,3 +336,8 @@ Hierarchy
 =========
 
 The TSU is one flat level with no partitions, so flat timing across a hierarchy does not apply.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 76f4b09, which added the two-step sum of the error flags, and the outline with it at 250.128 x 156.330 um (die area 39,103 um2, core 245.808 x 152.010 um). Run r03 on that RTL passed every check of the sign-off command but the record of its figures. A later RTL change needs a reason from a report, a review or a failing test, and the kit-update ECO leaves the frozen RTL and scripts as they are.
