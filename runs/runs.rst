@@ -41,5 +41,14 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - +7.2 (FF)
      - 0
      - 0
-     - 253.6 x 158.5, 64.9%
+     - 250.1 x 156.3, 64.9%
      - r03_clock_gates.rst
+   * - r04
+     - sign-off of r03 with the record (sign-off figures)
+     - +72.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 64.9%
+     - r04_signoff_record.rst

@@ -1,0 +1,19 @@
+name,figure,value
+tsu,bench_cycles,17776
+tsu,bench_latency_cold_local_cycles,7
+tsu,bench_latency_cold_remote_cycles,7
+tsu,bench_latency_hot_cycles,7
+tsu,bench_pipe_results_per_kcycle,4500
+tsu,cell_area_um2,6395.5
+tsu,core_area_um2,37365.3
+tsu,die_area_um2,39102.5
+tsu,excepted_endpoints,316
+tsu,exceptions,14
+tsu,hold_slack_ns,0.006963
+tsu,max_delays_ns,0.69
+tsu,period_ns,0.69
+tsu,power_mw,223.324
+tsu,setup_slack_ns,0.072019
+tsu,synth_cells,28614
+tsu,timed_endpoints,47258
+tsu,wire_length_um,500250

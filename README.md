@@ -8,9 +8,9 @@ The picture is the routed design of run r03, made by `make finish` (flow/picture
 
 ## Targets and results
 
-The frozen design passes every check of the sign-off command in run r03 (commit 29a2315, RTL and flow as frozen), except the record of its figures, which a second run with `--record` writes. The kit-update ECO has not been started, so the design as a whole is **not signed off** yet.
+The frozen design is signed off: run r04 of the sign-off command on the layout of run r03 (commit b17f201) ends SIGNOFF PASS, and the project's own checks pass on it. The kit-update ECO has not been started, and the specification counts the design done only when the ECO signs off, so the project as a whole is **not signed off** yet.
 
-| Target | Specification | Measured (run r03) |
+| Target | Specification | Measured (runs r03 and r04) |
 |---|---|---|
 | Clock `clk` | 690 ps (1.45 GHz) at SS, 0.63 V, 100 C with 5% OCV | setup slack +72.0 ps, over both modes and all corners |
 | Hold | no violation at SS or FF, both modes | hold slack +7.0 ps |
