@@ -148,18 +148,22 @@ Two pipe models raise ``commit_ready_pn`` a set number of cycles after they see 
 
 The AHB-Lite master issues single or pipelined transfers. It drives ``ahb_hready`` as a fabric would, from ``ahb_hreadyout`` only while the TSU owns the data phase and high otherwise, and it drives IDLE while ``hresetn`` is low. Every response is checked against a register model, including the two-cycle shape of ERROR.
 
+The master also times each data phase. STATUS and CONFIG must answer with no wait state, and an access to an unmapped address or with a size other than a word must end with the two ERROR cycles alone (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). In an access to a ``clk``-domain register, ``ahb_hresp`` must stay low in every wait state. An ordinary access to a ``clk``-domain register must take 4 to 8 wait states, the figure in doc/interface.rst. Every run starts with eight pipelined write and read pairs to the staging data registers, so that back-to-back crossings are timed at that run's ``hclk`` phase, and it prints how many accesses it timed with each number of wait states. A run that times none fails.
+
 The bench reads the specification as follows where the port behaviour leaves a margin of a few cycles:
 
 * Results due in the four cycles after ``rst_n`` falls may still appear and must then be right. Later ones must not appear. A lookup presented after ``rst_n`` falls and before ``lookup_ready`` falls expects no result.
 * The TSU can still open a window in the cycles between ``rst_n`` falling and its synchronized reset. Entries within five slots of a cut may or may not have landed. The entries that did land must be a leading part of the batch, both copies must agree, and STATUS bit 2 must be set when any entry is missing.
 * A push issued after ``rst_n`` falls must end with ERROR. A push whose request was already under way may end with OKAY, because it can land before the reset empties the buffer. Either way STAGE_COUNT reads 0 afterwards.
 * ``ahb_hreadyout`` must be high from the fourth ``hclk`` cycle of an ``hclk`` reset.
+* The interface gives 4 to 8 wait states as the normal figure for a ``clk``-domain access and names the cases that take longer. The bench leaves out the first such access after an ``hclk`` reset, any access whose data phase overlaps a handshake or starts within six ``clk`` cycles after one (which covers the four-cycle hold-off), and any access that starts or ends while a ``clk``-domain reset is under way or before STATUS bit 0 has cleared. Every other access is held to 4 to 8 with no margin added, because the runs use the specified clocks. At any other ``+period_ns`` the range is not applied, and the run says so. The design takes 5 wait states for accesses issued one at a time and 6 or 7 back to back, at every ``hclk`` phase that ``+seed`` sets.
+* An unmapped address leaves nothing to wait for, so its data phase must be exactly the two ERROR cycles. A transfer whose address phase starts within four ``hclk`` cycles after ``hresetn`` rises is left out of the data-phase checks, because its data phase waits until the slave leaves reset.
 * Two equal STAGE_INJECT positions in one half word are not used.
 
 Runs
 ----
 
-The clk cycles and times below are for the RTL in Verilator 5.046 on this machine, about 6 s for all eleven runs. The same runs pass in the team's four-state simulator (see tools/README.rst).
+The clk cycles and times below are for the RTL in Verilator 5.046 on this machine, about 7 s for all eleven runs. The same runs pass in the team's four-state simulator (see tools/README.rst).
 
 .. list-table::
    :header-rows: 1
@@ -170,57 +174,57 @@ The clk cycles and times below are for the RTL in Verilator 5.046 on this machin
      - Seconds
    * - ``+test=workload``
      - Loads 112 entries with some single-bit errors, turns every table live with ECC on, and presents every allowed lookup on both pipes for 1,000 cycles after warm-up. Prints ``FIGURE pipe_results_per_kcycle`` for the lower pipe (4,500 expected) and checks the counters. This run gives the activity for power.
-     - 17,776
+     - 18,272
      - 0.3
    * - ``+test=load``
      - A one-entry commit, then both batches of tests/cases/load_entries.hex as 128-entry commits, each followed at once by a second commit. Every line of tests/cases/lookup_expect.hex is read from both pipes with ECC on and again after a commit that turns ECC off, and the model's prediction is compared with the bench's.
-     - 40,898
+     - 41,394
      - 0.7
    * - ``+test=cold_map``
      - Review case R2. All 1,024 cold entries are loaded with their own index in eight 128-entry commits and read from both pipes while the cold table is not live and again after a live-mode commit with N = 1.
-     - 77,382
-     - 1.2
+     - 77,875
+     - 1.6
    * - ``+test=window``
      - R1 (readies raised three cycles apart, a lookup in every window slot, pipe 0 withdrawing after G, window drops counted, both copies read back), R4 (readies lowered one and two cycles after ``commit_done``, a full set of lookups in the first slot after the window, no drops), R9 (commits of 1, 3 and 5 entries under full traffic, each emptying exactly N slots, two when N is 1) and the ready left high from the last handshake, with pipe 0's lookups answered meanwhile.
-     - 14,866
-     - 0.2
+     - 15,385
+     - 0.4
    * - ``+test=ecc_switch``
-     - R3. Commits of N = 1 to 5 toggle ECC enable under full traffic on entries with single-bit errors, with pipes that present lookups in every slot on odd N. Counters are checked after each commit. Also single, double and both-half errors through STAGE_INJECT, and two tables that are not live, one holding double errors and one never written, answering valid, zero and silent with ECC on.
-     - 16,553
-     - 0.3
+     - R3. Commits of N = 1 to 5 toggle ECC enable under full traffic on entries with single-bit errors, with pipes that present lookups in every slot on odd N. Counters are checked after each commit. Also single, double and both-half errors through STAGE_INJECT, and two tables that are not live, one holding double errors and one never written, answering valid, zero and silent with ECC on. Then every table gets 64 entries with a single flip at each codeword position (position k in the low half and 63-k in the high half) and one clean entry, 325 entries in three commits. All of them are read from both pipes with ECC on (640 corrections per pipe) and again with ECC off (none), because each decoder corrects every data bit through its own logic.
+     - 49,324
+     - 1.2
    * - ``+test=protocol +seed=4``
-     - Cold lookups in the wrong phase, inside and outside a window, the 129th push, a push, control write and commit during a commit, illegal targets, unmapped addresses, sizes other than a word, IDLE and BUSY, a transfer to another slave, pipelined transfers, unlisted bits and accesses to ``clk``-domain registers while that domain is in reset.
-     - 17,626
-     - 0.5
+     - Cold lookups in the wrong phase, inside and outside a window, the 129th push, a push, control write and commit during a commit, illegal targets, unmapped addresses and sizes other than a word (each ERROR with no wait state), IDLE and BUSY, a transfer to another slave, pipelined transfers, unlisted bits and accesses to ``clk``-domain registers while that domain is in reset.
+     - 18,116
+     - 0.4
    * - ``+test=clk_reset +seed=5``
      - R5 and R6. A reset under full traffic with nonzero counters and 64 staged entries, with lookups kept up through it and present in the first three cycles of ``lookup_ready``, then counters, STAGE_COUNT and control reading 0. A reset while ``commit_valid`` waits for the readies. Resets of 2 and 5 cycles during a push, with STATUS polled across them. H1 with a ready held through the reset, and H3 with ``hclk`` stopped through the reset.
-     - 25,209
-     - 0.6
+     - 25,702
+     - 0.5
    * - ``+test=cut_commit``
      - R6 and H6. Resets swept from G-2 to after the last write for windows of one and two entries, and at slots 0, 1, one between 64 and 103, and 120 of 128-entry windows. Each is followed by reads of the whole batch from both pipes and a check of STATUS.
-     - 51,846
+     - 52,345
      - 1.1
    * - ``+test=hclk_reset +seed=1``
      - R7. ``hresetn`` is asserted at each of the first 12 ``hclk`` cycles of a ``clk``-domain write and of a read, with an access in the first cycle after it. Then writes in the first cycle after reset with the fabric's HREADY high, H4 (a commit write cut by ``hresetn`` and another right after it), and ``hclk`` resets during a commit under traffic.
-     - 14,614
-     - 0.2
+     - 15,101
+     - 0.3
    * - ``+test=hclk_reset +seed=2``
      - The same at another ``hclk`` phase.
-     - 14,614
-     - 0.4
+     - 15,110
+     - 0.3
    * - ``+test=model_cases``
      - The model-check cases P1 to P4, H2 and H5 as directed cases, with the lookups placed at their slots after G.
-     - 10,565
-     - 0.3
+     - 11,058
+     - 0.2
 
 Running one
 -----------
 
 The bench builds once and then runs once for each set of plusargs, from the repository root::
 
-    verilator --binary --timing --timescale 1ns/1ps -j 2 -f tb/bench.f --top tsu_tb -Mdir build/tb/obj -o tsu_tb
+    verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -f tb/bench.f --top tsu_tb -Mdir build/tb/obj -o tsu_tb
     build/tb/obj/tsu_tb +test=window +period_ns=0.69
 
-A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error after the lines that say what differed and in which ``clk`` cycle. Each run also prints ``FIGURE cycles N``. ``+cases=DIR`` reads the vector files from another folder. A watchdog stops a run at 200,000 ``clk`` cycles.
+Verilator 5.046 stops on the bench's width and delay warnings unless it is given ``-Wno-fatal``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error after the lines that say what differed and in which ``clk`` cycle. Each run also prints ``FIGURE cycles N``. ``+cases=DIR`` reads the vector files from another folder. A watchdog stops a run at 200,000 ``clk`` cycles.
 
 The bench does not reach the 16-bit or 32-bit counter saturation, which would take at least 65,536 dropped lookups.
