@@ -206,7 +206,7 @@ AHB-Lite port
 
 The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
 
-An access ends with a two-cycle ERROR response when:
+An access ends with a two-cycle ERROR response, with no wait state before it, when:
 
 * the address is not in the register map, or ``ahb_hsize`` is not 2,
 * it targets a ``clk``-domain register while the ``hclk`` side sees the ``clk`` domain in reset,
