@@ -1,5 +1,5 @@
 name,figure,value
-tsu,bench_cycles,17776
+tsu,bench_cycles,18272
 tsu,bench_latency_cold_local_cycles,7
 tsu,bench_latency_cold_remote_cycles,7
 tsu,bench_latency_hot_cycles,7
