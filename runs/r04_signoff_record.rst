@@ -42,4 +42,4 @@ The layout of run r03 (the frozen RTL and outline) was signed off again with ``-
 
 This is SIGNOFF PASS for the frozen design at 690 ps. The figures that later runs are held to (within 2%, or 2% of the period for a slack) are in runs/signoff.csv, which the sign-off command wrote. The kit-update ECO has its own configuration and is not part of this run.
 
-The bench then gained the tests for the four surviving mutants, which lengthened the workload run from 17,776 to 18,272 cycles. ``signoff run signoff/tsu.toml --only bench --record`` renewed the bench's five figures in runs/signoff.csv and left the others as run r04 wrote them. The layout figures of r03, whose sign-off read the bench as it now stands, are unchanged by it.
+The bench then gained the tests for the four surviving mutants, which lengthened the workload run from 17,776 to 18,272 cycles. ``signoff run signoff/tsu.toml --only bench --record`` renewed the bench's five figures in runs/signoff.csv and left the others as run r04 wrote them.
