@@ -9,14 +9,18 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/kit.mk
+include flow/eco.mk
 include checks/checks.mk
+include checks/eco_checks.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early model-selftest vectors-check bench signoff
 
 # what CI runs on every landing
 test: model-selftest vectors-check checks-bad route-gate-bad function \
-	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim
+	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim \
+	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad
 
 # reference model and the vectors it generates
 model-selftest:
@@ -37,9 +41,18 @@ function:
 early: $(TSU_BUILD)/place/$(TSU_TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(TSU_BUILD)/place/$(TSU_TOP).def --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off from a clean build, then the project's own checks,
-# which run even when the command fails so that every figure is seen
-signoff: finish
-	-signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/tsu; echo $$? > $(SIGNOFF_OUT)/tsu.status
-	$(MAKE) checks scan-sim reset-sim
-	@test "$$(cat $(SIGNOFF_OUT)/tsu.status)" = 0 || { echo "sign-off command failed"; exit 1; }
+# The whole sign-off of both levels from a clean build, the frozen design
+# and the ECO, then the project's own checks on each. Everything runs even
+# after a failure, so that every figure is seen. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: finish eco
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu; echo $$? > $(SIGNOFF_OUT)/tsu.status
+	-signoff run signoff/tsu_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco; echo $$? > $(SIGNOFF_OUT)/tsu_eco.status
+	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
+	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
+	@status=0; for part in tsu tsu_eco checks eco_checks; do \
+		echo "signoff: $$part exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \
+		test "$$(cat $(SIGNOFF_OUT)/$$part.status)" = 0 || status=1; \
+	done; exit $$status
