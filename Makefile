@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/pictures.mk
 include checks/checks.mk
 include checks/eco_checks.mk
 -include model/murphi/model.mk
@@ -20,7 +21,7 @@ include checks/eco_checks.mk
 # what CI runs on every landing
 test: model-selftest vectors-check checks-bad route-gate-bad function \
 	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim \
-	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad
+	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad
 
 # reference model and the vectors it generates
 model-selftest:

@@ -160,9 +160,9 @@ def main():
                              f"{arguments.frozen_def} and {arguments.eco_def}\n")
                 for name, kind in sorted(kinds.items(), key=lambda item: (item[1], item[0])):
                     if kind != "retained":
-                        stream.write(f"{kind} {name}\n")
+                        stream.write(f"{name} {kind}\n")
                 for name in added:
-                    stream.write(f"added {name}\n")
+                    stream.write(f"{name} added\n")
 
         print(f"frozen standard cells (fill and decap not counted): {len(frozen):,}")
         print(f"retained: {retained:,} (of which resized {count['resized']:,})")

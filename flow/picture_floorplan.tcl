@@ -1,0 +1,155 @@
+# Floorplan picture: macros coloured by row over the placed cells
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram7_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# The viewer has no size until its event loop has run, and save_image then
+# writes nothing but a warning.
+gui::pause 200
+gui::fit
+
+# cells and macros only
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Pin Names" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible false
+
+# Standard cells are filled in a highlight colour of their own, because their
+# outlines compress so badly that the picture would pass 300 kB, and the
+# viewer stops drawing them at coarse resolutions.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![$master isFiller]} {
+        gui::highlight_inst [$inst getName] 5
+    }
+}
+
+# rows and their colours
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set rows {hot0 cold hot1 staging}
+set row_highlight {hot0 2 cold 1 hot1 7 staging 6}
+set row_colour {hot0 #30e0e0 cold #f0f040 hot1 #7090ff}
+set row_title {hot0 "pipe 0 hot row" cold "cold row" hot1 "pipe 1 hot row"}
+foreach row $rows {
+    dict set row_boxes $row {}
+}
+
+# macros
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    switch -glob -- $name {
+        g_hot*.u_p0_slice.* { set row hot0 }
+        g_hot*.u_p1_slice.* { set row hot1 }
+        g_cold* { set row cold }
+        u_control.u_updater.* { set row staging }
+        default { error "macro $name belongs to no row of the floorplan" }
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / $dbu}]
+    set y0 [expr {[$box yMin] / $dbu}]
+    set x1 [expr {[$box xMax] / $dbu}]
+    set y1 [expr {[$box yMax] / $dbu}]
+    dict lappend row_boxes $row [list $x0 $y0 $x1 $y1]
+    gui::highlight_inst $name [dict get $row_highlight $row]
+
+    # Tn and Bn as in the plan's drawing
+    if {[regexp {^g_(hot|cold)\\?\[([0-9]+)\\?\]} $name -> kind index]} {
+        set tag [expr {$kind eq "hot" ? "T$index" : "B$index"}]
+        gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $tag center white 14
+        if {$row eq "hot0"} {
+            dict lappend table_halves $index [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+foreach row $rows {
+    if {[llength [dict get $row_boxes $row]] == 0} {
+        error "no macro of the $row row in $::env(PICTURE_DEF)"
+    }
+}
+
+# extent of each row
+proc row_extent {boxes} {
+    set x0 [lindex $boxes 0 0]
+    set y0 [lindex $boxes 0 1]
+    set x1 [lindex $boxes 0 2]
+    set y1 [lindex $boxes 0 3]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set x0 [expr {min($x0, $bx0)}]
+        set y0 [expr {min($y0, $by0)}]
+        set x1 [expr {max($x1, $bx1)}]
+        set y1 [expr {max($y1, $by1)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+foreach row $rows {
+    dict set extent $row [row_extent [dict get $row_boxes $row]]
+}
+
+set die [$block getDieArea]
+set die_x0 [expr {[$die xMin] / $dbu}]
+set die_y0 [expr {[$die yMin] / $dbu}]
+set die_x1 [expr {[$die xMax] / $dbu}]
+set die_y1 [expr {[$die yMax] / $dbu}]
+set legend_x [expr {$die_x1 + 4}]
+set note_y [expr {$die_y0 - 5}]
+
+# row names in the margin on the east
+foreach row {hot0 cold hot1} {
+    lassign [dict get $extent $row] x0 y0 x1 y1
+    gui::add_label $legend_x [expr {($y0 + $y1) / 2}] [dict get $row_title $row] "left center" \
+        [dict get $row_colour $row] 12
+}
+lassign [dict get $extent staging] x0 y0 x1 y1
+gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] staging center white 9
+
+# channels between the rows
+set channel_colour #b0b0b0
+lassign [dict get $extent hot0] - hot0_y0
+lassign [dict get $extent cold] - cold_y0 - cold_y1
+lassign [dict get $extent hot1] - - - hot1_y1
+foreach y [list [expr {($hot0_y0 + $cold_y1) / 2}] [expr {($cold_y0 + $hot1_y1) / 2}]] {
+    gui::add_label $legend_x $y channel "left center" $channel_colour 10
+}
+
+# The table channels line up in every row, so the north row gives their
+# places.
+dict for {index halves} $table_halves {
+    lassign [lsort -real -index 0 $halves] low high
+    gui::add_label [expr {([lindex $low 2] + [lindex $high 0]) / 2}] $note_y c center $channel_colour 10
+}
+
+# bands on either side of the rows
+lassign [row_extent [concat {*}[dict values [dict remove $row_boxes staging]]]] rows_x0 - rows_x1
+gui::add_label [expr {($die_x0 + $rows_x0) / 2}] $note_y "west band" center $channel_colour 10
+gui::add_label [expr {($rows_x1 + $die_x1) / 2}] $note_y "east band" center $channel_colour 10
+gui::add_label $legend_x $note_y [format "die %.1f x %.1f um" [expr {$die_x1 - $die_x0}] \
+    [expr {$die_y1 - $die_y0}]] "left center" $channel_colour 9
+
+# The margin on the east holds the row names.
+set picture_area [list [expr {$die_x0 - 2}] [expr {$die_y0 - 10}] [expr {$die_x1 + 50}] [expr {$die_y1 + 2}]]
+
+# The ECO picture adds its marks before it saves.
+if {[info exists picture_marks_pending]} {
+    return
+}
+file delete -force $::env(PICTURE_FILE)
+save_image -area $picture_area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+if {![file exists $::env(PICTURE_FILE)]} {
+    error "no picture written to $::env(PICTURE_FILE)"
+}
