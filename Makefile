@@ -14,6 +14,7 @@ include flow/eco.mk
 include flow/pictures.mk
 include checks/checks.mk
 include checks/eco_checks.mk
+include flow/views.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early model-selftest vectors-check bench signoff
@@ -21,7 +22,7 @@ include checks/eco_checks.mk
 # what CI runs on every landing
 test: model-selftest vectors-check checks-bad route-gate-bad function \
 	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim \
-	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad
+	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:
