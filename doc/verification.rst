@@ -163,7 +163,7 @@ The bench reads the specification as follows where the port behaviour leaves a m
 Runs
 ----
 
-The clk cycles and times below are for the RTL in Verilator 5.046 on this machine, about 7 s for all eleven runs. The same runs pass in the team's four-state simulator (see tools/README.rst).
+The clk cycles and times below are for the RTL in Verilator 5.046 on this machine, about 10 s for all twelve runs. The same runs pass in the team's four-state simulator (see tools/README.rst).
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,10 @@ The clk cycles and times below are for the RTL in Verilator 5.046 on this machin
      - The model-check cases P1 to P4, H2 and H5 as directed cases, with the lookups placed at their slots after G.
      - 11,058
      - 0.2
+   * - ``+test=saturation``
+     - One entry with ECC errors in each table (four corrected and four uncorrectable half words in all) is read from both pipes in rounds of 1, 2 and 8 lookups of each entry, and the counters are read after every round and again after a clear. Then both pipes present a cold lookup in every cycle of the wrong phase until both phase-drop counters stand four below 65,535. They are read there, after 20 more cycles (65,535), after 400 more (still 65,535) and after a clear and 10 more cycles.
+     - 136,295
+     - 2.7
 
 Running one
 -----------
@@ -227,4 +231,11 @@ The bench builds once and then runs once for each set of plusargs, from the repo
 
 Verilator 5.046 stops on the bench's width and delay warnings unless it is given ``-Wno-fatal``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error after the lines that say what differed and in which ``clk`` cycle. Each run also prints ``FIGURE cycles N``. ``+cases=DIR`` reads the vector files from another folder. A watchdog stops a run at 200,000 ``clk`` cycles.
 
-The bench does not reach the 16-bit or 32-bit counter saturation, which would take at least 65,536 dropped lookups.
+Counter saturation
+------------------
+
+Only the phase-drop counters are taken to their top through the ports, because a pipe can drop a cold lookup in every second cycle. The window-drop counters would need about 260,000 cycles, since every window slot needs a push over AHB (about 20 cycles) and gives at most five drops. A 32-bit error counter grows by at most nine half words per cycle on average (two for each hot table, and two for the cold table every second cycle), so it would take some 480 million cycles.
+
+For the error counters ``+test=saturation`` takes ``+counter_start=H`` (hex). With it, the four error counters must read H when the rounds of the run begin, and the bench raises its variable ``counter_start_due`` a few quiet cycles before. The bench drives the design through its ports alone, so that it also runs on the netlists, and H has to be put there from outside. ``make counter-sim`` runs the RTL under a wrapper (tests/counter_saturation_tb.sv) that instantiates ``tsu_tb`` and deposits H into the four counter registers when ``counter_start_due`` rises. The sign-off runs the bench without it. With H = FFFFFFF9 the first round leaves the counters at 0xFFFFFFFD, and the second takes them to 0xFFFFFFFF with three or more counts arriving in one cycle. They must then stay at 0xFFFFFFFF, and count from zero after a clear.
+
+Without the deposit, ``+counter_start=FFFFFFF9`` makes the run fail at its first counter read (``counter 0x060 reads 0, expected 4294967289``), and ``make counter-sim-bad`` requires that failure. Against a copy of the RTL whose counters wrap instead of saturating, the run fails on both phase-drop counters (``reads 5, expected 65535``) and, with the deposit, on all four error counters.
