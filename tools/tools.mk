@@ -35,6 +35,7 @@ tool-versions:
 # checks against the RTL
 -include tools/equivalence.mk
 -include tools/reset_sim.mk
+-include tools/counter_sim.mk
 
 # checks on the routed netlist
 -include tools/scan_sim.mk
