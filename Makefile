@@ -22,7 +22,7 @@ include flow/views.mk
 # what CI runs on every landing
 test: model-selftest vectors-check checks-bad route-gate-bad function \
 	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim \
-	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad views views-check-bad
+	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad views views-check-bad counter-sim counter-sim-bad
 
 # reference model and the vectors it generates
 model-selftest:
