@@ -142,3 +142,38 @@ Later findings
      - minor
      - The interface states the pipes' rule: lower the ready for a cycle before raising it again.
      - Handshake model (case H5); run ``test=model_cases``.
+
+Reading of the signed-off design
+================================
+
+A reading of the frozen design's sign-off before the kit-update ECO found these four points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The flow loads SS before FF, and the FF view of the RVT XOR2 and XNOR2 cells has an unconditional arc that the SS view lacks, so the flow drops it at FF (STA-1122). Through 874 of the 2,040 XOR and XNOR outputs the flow read FF hold up to 11.0 ps optimistic.
+     - minor
+     - No path goes untimed, the worst hold path through these cells has +36.1 ps in either reading, and sign-off times each corner alone with every arc, so the frozen design stands. The ECO's scripts load FF first, which times FF as sign-off does.
+     - Run r05 (every XOR and XNOR output timed in both orders); the ECO's sessions (no STA-1122).
+   * - K2
+     - The plan said that placement keeps free sites spread through the decoder regions for the XOR swap, but the flow places at one global density of 0.70 with no padding or region.
+     - minor
+     - The plan now says what the flow does. The x2 cells are one site narrower than the x1 cells they replace, so no swap needs room.
+     - Run r06: 516 swaps, none moved, no other cell displaced.
+   * - K3
+     - The testbench never took a counter to its top, so saturation was untested.
+     - minor
+     - The run ``test=saturation`` takes both phase-drop counters to 65,535 through the ports and holds them there. The 32-bit error counters start near their top by a deposit from a wrapper of the bench.
+     - Run ``test=saturation``; ``make counter-sim`` and ``make counter-sim-bad``.
+   * - K4
+     - The README's picture showed mostly the M6 result wires, so the floorplan could not be seen.
+     - minor
+     - The README shows the floorplan picture, with macro outlines over the placement. The full routed picture stays in the documents, and the ECO's picture marks its changed cells.
+     - ``make floorplan-picture``, ``make eco-picture`` and ``make pictures-bad``.

@@ -323,7 +323,73 @@ Kit-update margins
 
 The kit update reaches the design through the ECO, and the latency leaves no room for another stage. The frozen design must therefore carry the margin for it. The added wire capacitance (8% on M2 to M5, 5% on M6 and M7) costs a 240 um buffered hop less than 10 ps. Swapping XOR2 and XNOR2 at xp5 and x1 for x2 costs 7 to 9 ps a level. A syndrome bit is a five-level XOR tree and the overall parity a six-level one. A decode stage can thus lose about 54 ps, and the push encoder about the same. We keep about 35 ps of setup margin on the wire stages (S1 to S2, S4 to S5 and the write bus), which also covers the detours of rerouted nets, and about 60 ps on the decoder stages and the push encoder.
 
-The ECO must also leave at least 95% of the standard cells where they were. An x1 XOR fits into the x2 footprint, but an xp5 needs two more sites. Since the decoders hold most of the XOR cells, placement keeps free sites spread through the decoder regions of the east band so that each swap can be legalized next to its cell. SLVT flops, latches and clock gates are banned by the update too, but the design uses none.
+The ECO must also leave at least 95% of the standard cells where they were. The x2 XOR2 and XNOR2 cells are one site narrower than the x1 cells (0.594 um against 0.648 um), so each x1 cell becomes an x2 at its own origin. Synthesis already bars the fractional drives (xp5 and x1p5), so no swap needs more room than the cell had. SLVT flops, latches and clock gates are banned by the update too, but the design uses none, since flops and clock gates are LVT.
+
+Placement keeps no reserve of its own for the swaps. flow/place.tcl places at one global density of 0.70 with no padding and no region, and the free sites (about a third of the core) lie where the placer leaves them. The ECO of run r06 showed that this is enough: none of the 516 swaps needed a move and no other cell was displaced.
+
+Kit-update ECO
+==============
+
+The kit update is taken by an ECO on the frozen routed database, as ``make eco``. It never edits the frozen RTL or the frozen scripts, so ``make finish`` still builds the frozen database, and the ECO starts from it.
+
+Updated kit
+-----------
+
+``make kit`` writes the updated kit into build/kit/ from the installed platform, and nothing of it is committed. The banned cells are found in the Liberty, not typed in. In the SLVT sequential library a cell is banned if it has a flip-flop or latch group or is an integrated clock gate. In every other library a cell is banned if it has two inputs, one output whose function is the exclusive OR or its complement, and a name with the drive xp5 or x1. That gives 45 cells (33 SLVT sequential cells and 12 XOR2 and XNOR2 cells), listed in build/kit/banned_cells.txt.
+
+The banned cells are marked ``dont_use`` in a copy of every Liberty file that the flow and the sign-off read, at SS, TT and FF. They are not removed, because the ECO has to read and time the frozen database, which still holds 516 of them, before it swaps them. The LEF stays as installed. The ECO's own check counts banned instances in the final database, and that count must be zero.
+
+Wire capacitance per unit length rises by 8% on M2 to M5 and by 5% on M6 and M7. In the placement RC we scale the capacitance of those layers' ``set_layer_rc`` lines. The ``set_wire_rc`` lines are averages over all layers rather than a layer's term, so they are left alone, and estimates made before global routing do not see the update (the ECO never uses them). In the extraction rules we scale the coupling and fringe columns of every OVER, UNDER, OVER-UNDER and DIAGUNDER table of those layers, and leave distances, widths, resistance and the RESOVER tables alone. A row of a Metal N section is charged to the wire on layer N, so a term between two layers takes the factor of its section's own layer, and scaling the other layer's rows too would count the update twice.
+
+``make kit-check`` extracts the frozen design's routed nets once with the platform's rules and once with the updated ones, and groups the nets by the layer that carries at least 90% of their wire. The rest may lie on layers scaled by 1.00 to 1.08, so each group is allowed 0.008 around its factor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - Capacitance ratio
+   * - M2
+     - 3,773
+     - 1.0798
+   * - M3
+     - 1,940
+     - 1.0800
+   * - M4
+     - 957
+     - 1.0800
+   * - M5
+     - 201
+     - 1.0796
+   * - M6
+     - 358
+     - 1.0517
+   * - M7
+     - 16
+     - 1.0515
+
+The check fails on the platform's own files (``make kit-check-bad``).
+
+ECO steps
+---------
+
+flow/eco.tcl runs the steps below on the frozen routed database and saves a database after each (build/tsu_eco/steps/). It reads the updated Liberty and placement RC, and every timing step uses parasitics extracted with the updated rules.
+
+#. Remove the fill, and time the frozen layout on the updated kit.
+#. Count and list the banned instances, and swap each for its nearest legal equivalent: the cell with the same pins and output function, the same Vt and the smallest drive above its own. That is x2 for every XOR2x1 and XNOR2x1.
+#. Legalize with every unchanged cell locked.
+#. Route again, globally and in detail, every net whose pins changed or moved. The x2 cells have their pins elsewhere in the footprint, so timing on the old wires would be wrong.
+#. Extract, time, and repair setup and hold at SS and FF on the updated wires, with the flow's SDC (which covers the shift paths, as in the frozen flow). Repair may size cells and add buffers, but swaps no pins, clones no gates and removes no buffers, so the netlist keeps its structure.
+#. Legalize with every unchanged cell locked, and route again the nets whose pins changed or moved.
+
+flow/eco_finish.tcl then refills and writes the final database, DEF and netlist, and the GDS is merged as for the frozen design. ``make eco-report`` extracts and times the result in all three modes. We route before the first timing because the swapped cells' nets are open on their old wires, and extraction refuses them.
+
+The ECO's constraints are the frozen design's, unchanged. They hold no multicycle path, on the ECC-enable and table-mode registers or elsewhere, and checks/sdc_exceptions.py fails on any multicycle path without its setup and hold multipliers, its written reason and the enable that it relies on.
+
+Retention
+---------
+
+An instance of the frozen database counts as retained only if the ECO database holds an instance of its name at the same origin and orientation. A resized cell at its own origin and orientation counts as retained, and a moved or removed one does not. Fill cells are left out of both counts, since the ECO removes the fill and places it again around the changed cells. Tap cells count as standard cells. Macros are held separately: each must keep its master, origin and orientation and stay fixed. checks/retention.py and checks/macros_frozen.py apply these definitions.
 
 Size
 ====

@@ -2,7 +2,7 @@
 Runs
 ====
 
-One line per flow run that decided something, newest last. Setup slacks are at SS (0.63 V, 100 C) and hold slacks at FF, with the flow's SDC, 5% OCV and 20 ps setup and 8 ps hold uncertainty. From r02 on they are on parasitics extracted with the platform's rules. Area is the die, and utilization counts cells, taps and macros over the core. A dash means the stage did not reach that figure.
+One line per flow run that decided something, newest last. Setup slacks are at SS (0.63 V, 100 C) and hold slacks at FF, with the flow's SDC, 5% OCV and 20 ps setup and 8 ps hold uncertainty. From r02 on they are on parasitics extracted with the platform's rules, and for the ECO (r06 on) with the updated rules. Rows marked sign-off give the sign-off command's figures. Area is the die, and utilization counts cells, taps and macros over the core. A dash means the stage did not reach that figure.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +52,21 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 64.9%
      - r04_signoff_record.rst
+   * - r05
+     - timing study of the frozen layout at FF, two corner orders
+     - \-
+     - \-
+     - +36.1 (worst through an XOR output)
+     - \-
+     - \-
+     - 250.1 x 156.3, 64.9%
+     - r05_ff_xor_arcs.rst
+   * - r06
+     - kit-update ECO through detailed route and GDS; sign-off without the function group
+     - +62.2 (+64.7 sign-off)
+     - 0
+     - +7.5 (FF; +7.2 sign-off)
+     - 0
+     - 0
+     - 250.1 x 156.3, 64.9%
+     - r06_kit_update_eco.rst
