@@ -16,6 +16,8 @@ The ECO's log::
 
 The banned instances were 449 XOR2x1 and 67 XNOR2x1 cells (L 126, R 301, SL 89). The design has no SLVT flop, latch or clock gate. Setup repair found nothing below its 15 ps margin. Hold repair resized 17 cells and added 49 buffers, padding 123 endpoints that met hold by less than the router's own allowance for coupling. Detailed routing of the touched nets ended with no violation after three and four iterations.
 
+The ECO's constraints are the frozen design's, unchanged. They hold no multicycle path, on the ECC-enable and table-mode registers or elsewhere: checks/sdc_exceptions.py read 12 exceptions in the three SDC files (6 false paths and 6 maximum delays, each with its written reason) and passed.
+
 A first try timed the swap on the old wires, and extraction refused it (RCX-0577, 1,022 nets open or touching another net's metal), because the x2 cells have their pins elsewhere in the footprint. The touched nets are therefore routed before the swap is timed.
 
 Cost of the update by path group
