@@ -175,5 +175,5 @@ A reading of the frozen design's sign-off before the kit-update ECO found these 
    * - K4
      - The README's picture showed mostly the M6 result wires, so the floorplan could not be seen.
      - minor
-     - The README shows the floorplan picture, with macro outlines over the placement. The full routed picture stays in the documents, and the ECO's picture marks its changed cells.
+     - The README shows the floorplan picture, with macro outlines over the placement and the routing dimmed. The full routed picture stays in the documents, and the ECO's picture marks its changed cells.
      - ``make floorplan-picture``, ``make eco-picture`` and ``make pictures-bad``.

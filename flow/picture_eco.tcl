@@ -81,8 +81,4 @@ foreach kind $kind_order {
 }
 lset picture_area 1 [expr {[lindex $picture_area 1] - 8}]
 
-file delete -force $::env(PICTURE_FILE)
-save_image -area $picture_area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
-if {![file exists $::env(PICTURE_FILE)]} {
-    error "no picture written to $::env(PICTURE_FILE)"
-}
+save_picture_layers $picture_area

@@ -1,4 +1,4 @@
-# Floorplan picture: macros coloured by row over the placed cells
+# Floorplan picture: macros coloured by row over the placed cells and the dimmed wires
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -141,15 +141,55 @@ gui::add_label [expr {($rows_x1 + $die_x1) / 2}] $note_y "east band" center $cha
 gui::add_label $legend_x $note_y [format "die %.1f x %.1f um" [expr {$die_x1 - $die_x0}] \
     [expr {$die_y1 - $die_y0}]] "left center" $channel_colour 9
 
+# wire tints of the blend step
+set wire_y [expr {$die_y1 - 3}]
+foreach {text colour} {"M6 wires" #78b4ff "M7 wires" #ff96dc "M2 to M5 wires" #b0b0b0} {
+    gui::add_label $legend_x $wire_y $text "left center" $colour 9
+    set wire_y [expr {$wire_y - 5}]
+}
+
 # The margin on the east holds the row names.
 set picture_area [list [expr {$die_x0 - 2}] [expr {$die_y0 - 10}] [expr {$die_x1 + 50}] [expr {$die_y1 + 2}]]
+
+# The floorplan and each routing layer are saved as images of their own, and
+# the blend step dims the routing over the floorplan. The viewer can't dim the
+# routing itself, because a pixel holds several wires and their translucent
+# colours add up to solid.
+proc save_picture_layers {area} {
+    set folder $::env(PICTURE_LAYERS)
+    file delete -force $folder
+    file mkdir $folder
+    save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $folder/floorplan.ppm
+
+    # signal wires alone, white on black
+    gui::clear_highlights -1
+    gui::clear_labels
+    gui::set_display_controls "Instances/*" visible false
+    gui::set_display_controls "Misc/*" visible false
+    gui::set_display_controls "Shape Types/*" visible false
+    gui::set_display_controls "Shape Types/Routing/Segments" visible true
+    gui::set_display_controls "Layers/*" visible false
+
+    # The die outline stays in every view, so an image with no layer lets the
+    # blend step take it out.
+    save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $folder/blank.ppm
+    set routing_layers {M2 M3 M4 M5 M6 M7}
+    foreach layer $routing_layers {
+        gui::set_display_controls "Layers/$layer" visible true
+        gui::set_display_controls "Layers/$layer" color #ffffff
+        save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $folder/$layer.ppm
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+
+    foreach name [list floorplan blank {*}$routing_layers] {
+        if {![file exists $folder/$name.ppm]} {
+            error "no image written to $folder/$name.ppm"
+        }
+    }
+}
 
 # The ECO picture adds its marks before it saves.
 if {[info exists picture_marks_pending]} {
     return
 }
-file delete -force $::env(PICTURE_FILE)
-save_image -area $picture_area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
-if {![file exists $::env(PICTURE_FILE)]} {
-    error "no picture written to $::env(PICTURE_FILE)"
-}
+save_picture_layers $picture_area

@@ -3,6 +3,7 @@
 PICTURE_BUILD ?= build/pictures
 PICTURE_RESOLUTION ?= 0.3
 PICTURE_LIMIT := 300000
+PICTURE_PYTHON ?= python3
 
 FLOORPLAN_PICTURE_DEF ?= $(TSU_BUILD)/final/$(TSU_TOP).def
 FLOORPLAN_PICTURE ?= $(TSU_BUILD)/reports/floorplan.png
@@ -15,14 +16,19 @@ ECO_PICTURE ?= build/tsu_eco/reports/eco.png
 # wait for input, so every run has a time limit.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash -exit -threads 4
 
-# $(call draw_picture,NAME,SCRIPT,INPUTS,ENVIRONMENT) draws a picture with its
-# log and holds it to the size limit
+# $(call draw_picture,NAME,SCRIPT,INPUTS,ENVIRONMENT) draws the floorplan and
+# routing images of a picture, blends them into the picture, and holds it to
+# the size limit
 define draw_picture
 	@for input in $(3); do test -s $$input || { echo "pictures: no $$input"; exit 1; }; done
 	@mkdir -p $(PICTURE_BUILD)/logs $(@D)
+	@rm -f $@
 	@echo "pictures: $(1)"
-	@$(4) PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(PICTURE_RUN) $(2) \
+	@$(4) PICTURE_LAYERS=$(PICTURE_BUILD)/layers/$(1) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(PICTURE_RUN) $(2) \
 		> $(PICTURE_BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(PICTURE_BUILD)/logs/$(1).log; exit 1; }
+	@$(PICTURE_PYTHON) flow/picture_blend.py $(PICTURE_BUILD)/layers/$(1) $@ \
+		>> $(PICTURE_BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(PICTURE_BUILD)/logs/$(1).log; exit 1; }
+	@rm -rf $(PICTURE_BUILD)/layers/$(1)
 	@test -s $@ || { echo "pictures: no $@ written"; exit 1; }
 	@test $$(stat -c %s $@) -lt $(PICTURE_LIMIT) || { echo "pictures: $@ is 300 kB or more"; exit 1; }
 endef
@@ -31,7 +37,7 @@ endef
 
 # floorplan of the frozen design
 $(PICTURE_BUILD)/sums/floorplan: flow-sums-always
-	$(call content_sum,$(FLOORPLAN_PICTURE_DEF) flow/picture_floorplan.tcl,$(OPENROAD) $(PICTURE_RESOLUTION) $(FLOORPLAN_PICTURE))
+	$(call content_sum,$(FLOORPLAN_PICTURE_DEF) flow/picture_floorplan.tcl flow/picture_blend.py,$(OPENROAD) $(PICTURE_PYTHON) $(PICTURE_RESOLUTION) $(FLOORPLAN_PICTURE))
 
 $(FLOORPLAN_PICTURE): $(PICTURE_BUILD)/sums/floorplan
 	$(call draw_picture,floorplan,flow/picture_floorplan.tcl,$(FLOORPLAN_PICTURE_DEF),PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF))
@@ -43,7 +49,7 @@ ECO_PICTURE_INPUTS = $(ECO_PICTURE_DEF) $(ECO_PICTURE_LIST)
 ECO_PICTURE_ENV = PICTURE_DEF=$(ECO_PICTURE_DEF) PICTURE_LIST=$(ECO_PICTURE_LIST)
 
 $(PICTURE_BUILD)/sums/eco: flow-sums-always
-	$(call content_sum,$(ECO_PICTURE_INPUTS) flow/picture_floorplan.tcl flow/picture_eco.tcl,$(OPENROAD) $(PICTURE_RESOLUTION) $(ECO_PICTURE))
+	$(call content_sum,$(ECO_PICTURE_INPUTS) flow/picture_floorplan.tcl flow/picture_eco.tcl flow/picture_blend.py,$(OPENROAD) $(PICTURE_PYTHON) $(PICTURE_RESOLUTION) $(ECO_PICTURE))
 
 $(ECO_PICTURE): $(PICTURE_BUILD)/sums/eco
 	$(call draw_picture,eco,flow/picture_eco.tcl,$(ECO_PICTURE_INPUTS),$(ECO_PICTURE_ENV))
@@ -51,7 +57,8 @@ $(ECO_PICTURE): $(PICTURE_BUILD)/sums/eco
 eco-picture: $(ECO_PICTURE)
 
 # Both pictures must fail on a bad input: a list that names an instance the
-# DEF lacks, and a resolution so fine that the picture passes the limit.
+# DEF lacks, a resolution so fine that the picture passes the limit, and a
+# routing image cut short before the blend.
 pictures-bad:
 	@mkdir -p $(PICTURE_BUILD)/bad
 	@printf '%s\n' '# no such cell in any DEF' 'no_such_instance resized' > $(PICTURE_BUILD)/bad/changed_cells.txt
@@ -65,4 +72,13 @@ pictures-bad:
 		> $(PICTURE_BUILD)/bad/floorplan.log 2>&1; then \
 		echo "pictures: the floorplan picture passed at 300 kB or more"; exit 1; fi
 	@grep -q 'is 300 kB or more' $(PICTURE_BUILD)/bad/floorplan.log
-	@grep -h 'no instance no_such_instance\|is 300 kB or more' $(PICTURE_BUILD)/bad/eco.log $(PICTURE_BUILD)/bad/floorplan.log
+	@mkdir -p $(PICTURE_BUILD)/bad/cut_layers
+	@for image in floorplan blank M2 M3 M4 M5 M6 M7; do \
+		{ printf 'P6\n4 2\n255\n'; head -c 24 /dev/zero; } > $(PICTURE_BUILD)/bad/cut_layers/$$image.ppm; done
+	@truncate -s 20 $(PICTURE_BUILD)/bad/cut_layers/M6.ppm
+	@if $(PICTURE_PYTHON) flow/picture_blend.py $(PICTURE_BUILD)/bad/cut_layers $(PICTURE_BUILD)/bad/cut.png \
+		> $(PICTURE_BUILD)/bad/blend.log 2>&1; then \
+		echo "pictures: the blend passed a routing image cut short"; exit 1; fi
+	@grep -q 'M6.ppm holds 9 bytes of pixels' $(PICTURE_BUILD)/bad/blend.log
+	@grep -h 'no instance no_such_instance\|is 300 kB or more\|bytes of pixels' $(PICTURE_BUILD)/bad/eco.log \
+		$(PICTURE_BUILD)/bad/floorplan.log $(PICTURE_BUILD)/bad/blend.log
