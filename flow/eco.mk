@@ -53,9 +53,11 @@ eco: $(TSU_ECO_BUILD)/final/$(TSU_TOP).odb $(TSU_ECO_BUILD)/final/$(TSU_TOP).gds
 # figures of the ECO's layout on the updated extraction rules, and the gate
 # that CI holds them to
 eco-report: $(TSU_ECO_BUILD)/final/$(TSU_TOP).odb
+	$(call run_eco_stage,eco_congestion,$(ECO_ENV) FLOW_IN=$(TSU_ECO_BUILD)/final/$(TSU_TOP) \
+		$(PNR) flow/eco_congestion.tcl)
 	$(call run_eco_stage,eco_report,$(ECO_ENV) FLOW_IN=$(TSU_ECO_BUILD)/final/$(TSU_TOP) \
-		FLOW_SPEF=$(TSU_ECO_BUILD)/final/$(TSU_TOP).spef FLOW_GLOBAL_ROUTE_LOG=$(TSU_ECO_BUILD)/logs/eco.log \
-		$(PNR) flow/eco_report.tcl)
+		FLOW_SPEF=$(TSU_ECO_BUILD)/final/$(TSU_TOP).spef \
+		FLOW_GLOBAL_ROUTE_LOG=$(TSU_ECO_BUILD)/logs/eco_congestion.log $(PNR) flow/eco_report.tcl)
 	@cat $(TSU_ECO_BUILD)/reports/eco_report.txt
 	@cat $(TSU_ECO_BUILD)/reports/eco_report_groups.txt
 

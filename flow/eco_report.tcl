@@ -27,7 +27,7 @@ if {$markers} {
     lappend misses "router DRC"
 }
 
-# The ECO's log keeps the congestion table of its last global route.
+# overflow of a global route of the final placement afresh (flow/eco_congestion.tcl)
 set overflow "not reported"
 set file [open $::env(FLOW_GLOBAL_ROUTE_LOG)]
 foreach line [split [read $file] \n] {
