@@ -19,10 +19,20 @@ include flow/views.mk
 
 .PHONY: test function early model-selftest vectors-check bench signoff
 
-# what CI runs on every landing
-test: model-selftest vectors-check checks-bad route-gate-bad function \
-	flow-check flow-check-bad early finish route-gate equivalence reset-sim scan-sim \
-	kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad pictures-bad views views-check-bad counter-sim counter-sim-bad
+# What CI runs on every landing, in two branches side by side: the checks
+# on the RTL, and the layout of both levels with the checks that read it.
+# Each branch runs its steps one after the other.
+.PHONY: test-function test-layout
+test:
+	$(MAKE) -j2 test-function test-layout
+
+test-function:
+	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad
+
+test-layout:
+	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
+		kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
+		pictures-bad views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:
