@@ -70,3 +70,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 64.9%
      - r06_kit_update_eco.rst
+   * - r07
+     - release sign-off of both levels from a clean clone (sign-off figures; frozen, then ECO)
+     - +72.0, +64.7
+     - 0, 0
+     - +7.0, +7.2 (FF)
+     - 0, 0
+     - 0, 0
+     - 250.1 x 156.3, 64.9%
+     - r07_release_signoff.rst

@@ -12,8 +12,26 @@ tsu,exceptions,14
 tsu,hold_slack_ns,0.006963
 tsu,max_delays_ns,0.69
 tsu,period_ns,0.69
-tsu,power_mw,223.324
+tsu,power_mw,223.142
 tsu,setup_slack_ns,0.072019
 tsu,synth_cells,28614
 tsu,timed_endpoints,47258
 tsu,wire_length_um,500250
+tsu_eco,bench_cycles,18272
+tsu_eco,bench_latency_cold_local_cycles,7
+tsu_eco,bench_latency_cold_remote_cycles,7
+tsu_eco,bench_latency_hot_cycles,7
+tsu_eco,bench_pipe_results_per_kcycle,4500
+tsu_eco,cell_area_um2,6392.57
+tsu_eco,core_area_um2,37365.3
+tsu_eco,die_area_um2,39102.5
+tsu_eco,excepted_endpoints,316
+tsu_eco,exceptions,14
+tsu_eco,hold_slack_ns,0.007247
+tsu_eco,max_delays_ns,0.69
+tsu_eco,period_ns,0.69
+tsu_eco,power_mw,223.272
+tsu_eco,setup_slack_ns,0.064689
+tsu_eco,synth_cells,28614
+tsu_eco,timed_endpoints,47258
+tsu_eco,wire_length_um,500414
