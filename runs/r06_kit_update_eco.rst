@@ -122,4 +122,4 @@ Sign-off figures
      - \-
      - 7 of 7
 
-The worst setup path of the ECO is the S5 to S6 parity of one decoder (``u_p0_result.s5_codeword[554]`` to ``g_result[4].g_half[0].u_decoder.parity``). The worst hold path at FF is the AHB write data into the crossing's held register (``ahb_hwdata[1]``), as in the frozen design. The project's own checks on this result: no banned instance, 100.00% of the 49,078 frozen standard cells retained (542 of them resized at their origin), the 26 macros at their frozen places and fixed, SLVT share 5.28%, 49,157 placed instances, and eqcheck proves the ECO netlist equal to the RTL. The function group ran in the whole sign-off of run r07.
+The worst setup path of the ECO is the S5 to S6 parity of one decoder (``u_p0_result.s5_codeword[554]`` to ``g_result[4].g_half[0].u_decoder.parity``). The worst hold path at FF is the AHB write data into the crossing's held register (``ahb_hwdata[1]``), as in the frozen design. The project's own checks on this result: no banned instance, 100.00% of the 49,078 frozen standard cells retained (542 of them resized at their origin), the 26 macros at their frozen places and fixed, SLVT share 5.28%, 49,157 placed instances, and the equivalence checker proves the ECO netlist equal to the RTL. The function group ran in the whole sign-off of run r07.

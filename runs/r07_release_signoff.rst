@@ -85,4 +85,4 @@ Other figures
      - 30 of 30, 20 of 20
      - same bench
 
-The own checks of both levels passed: outline, latency 7, 7 and 7 cycles over 12 bench logs, the four-state reset run, the scan shift through all 16 chains of each netlist (9,527 flops), and eqcheck of the ECO netlist against the RTL (equivalent, 17 s). The figures equal those of runs r04 and r06, as the flow, the ECO and the sign-off repeat exactly at their thread counts.
+The own checks of both levels passed: outline, latency 7, 7 and 7 cycles over 12 bench logs, the four-state reset run, the scan shift through all 16 chains of each netlist (9,527 flops), and the equivalence check of the ECO netlist against the RTL (equivalent, 17 s). The figures equal those of runs r04 and r06, as the flow, the ECO and the sign-off repeat exactly at their thread counts.
