@@ -32,7 +32,7 @@ The hand-off views (GDS, LEF abstract, Liberty model at SS, TT and FF, netlists,
 Sign-off
 ========
 
-``make signoff`` in a clean clone of commit 83502af (run r07) rebuilt both levels from the RTL and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. Both levels end SIGNOFF PASS, and every own check passes. The main figures:
+``make signoff`` in a clean clone of commit 83502af (run r07) rebuilt both levels from the RTL and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. Both levels end SIGNOFF PASS, and every own check passes. ``signoff run --release`` then passed on both configurations in the same clone, with nothing open, and ``make views`` built and checked the views of both designs there. The main figures:
 
 .. list-table::
    :header-rows: 1

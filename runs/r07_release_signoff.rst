@@ -13,6 +13,18 @@ r07: sign-off of both levels for release
 
 ``record`` is not applicable because the run wrote runs/signoff.csv: the tsu_eco rows are new, and of the tsu rows only the workload power moved (223.32 to 223.14 mW). ``frozen`` does not apply to ``tsu``, which freezes nothing. The tsu_eco run's ``frozen`` check held ports, logic, clock tree, placement, pins, pin order and outline to the frozen design, with 0 changes each.
 
+Release bars
+------------
+
+In the same clone, ``signoff run CONFIG --release -j 6`` then ran on each configuration, one after the other, with nothing open and the new runs/signoff.csv to compare against (about 45 minutes each)::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` in the same clone built and checked the views of both designs, with the figures of doc/integration.rst.
+
 Slack table
 ===========
 

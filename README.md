@@ -8,7 +8,7 @@ The picture is the frozen design's final layout, drawn by `make floorplan-pictur
 
 ## Targets and results
 
-Release 1.0 is signed off. Both levels, the frozen design `tsu` and the kit-update ECO `tsu_eco`, end SIGNOFF PASS in one `make signoff` run from a clean clone of commit 83502af (run r07), and the project's own checks pass on both. Nothing stands in signoff/pending.
+Release 1.0 is signed off. Both levels, the frozen design `tsu` and the kit-update ECO `tsu_eco`, end SIGNOFF PASS in one `make signoff` run from a clean clone of commit 83502af (run r07), and the project's own checks pass on both. `signoff run --release` then passed on both configurations in the same clone. Nothing stands in signoff/pending.
 
 | Target | Specification | Frozen design `tsu` | Kit-update ECO `tsu_eco` |
 |---|---|---|---|
