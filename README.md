@@ -50,7 +50,7 @@ Release 1.0 is the content of commit 83502af, signed off by run r07. The commits
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It checks the reference model and its vectors, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the full-size design from RTL through detailed routing and the GDS, and fails on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. It also holds the placed design to the floorplan and scan targets, runs the sign-off command's early checks on the placed DEF, proves the routed netlist equal to the RTL, and runs the four-state reset simulation, the counter saturation and the scan shift through every chain. It then builds and checks the updated kit, runs the ECO at full size through detailed routing with its route gate, the sign-off command's early checks on the ECO's placed database, the equivalence check of the ECO netlist and the ECO's own checks, and builds and checks the hand-off views. Each of the project's own checks is also run on a bad input, which it must fail. CI runs the RTL checks and the layout side by side and took 17 minutes on this machine from a clean clone with an empty HOME.
+The test command is `make test`, which CI runs through `.ci/run`. It checks the reference model and its vectors, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the full-size design from RTL through detailed routing and the GDS, and fails on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. It also holds the placed design to the floorplan and scan targets, runs the sign-off command's early checks on the placed DEF, proves the routed netlist equal to the RTL, and runs the four-state reset simulation, the counter saturation and the scan shift through every chain. It then builds and checks the updated kit, runs the ECO at full size through detailed routing with its route gate, the sign-off command's early checks on the ECO's placed database, the equivalence check of the ECO netlist and the ECO's own checks, and builds and checks the hand-off views. Each of the project's own checks is also run on a bad input, which it must fail. CI runs the RTL checks and the layout side by side. From a clean clone with an empty HOME it took 15 minutes on this machine alone, and 17 with a sign-off run beside it.
 
 | Target | What it does |
 |---|---|
