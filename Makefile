@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/pictures.mk
 include checks/checks.mk
 include checks/eco_checks.mk

@@ -334,8 +334,20 @@ Addresses are byte offsets. Unlisted bits read zero and ignore writes. A write t
      - clk
      - RO, clear on write
      - Same for pipe 1.
+   * - 0x070
+     - P0_UNCORRECTABLE_TABLES
+     - clk
+     - RO, W1C
+     - From release 1.1. t (0 to H-1): hot table t returned an uncorrectable half word on pipe 0. 4: the cold table did. Reset 0.
+   * - 0x074
+     - P1_UNCORRECTABLE_TABLES
+     - clk
+     - RO, W1C
+     - From release 1.1. Same for pipe 1.
 
 A counter write and a count in the same cycle leave the counter at zero. A counter read can be up to a few cycles old, because the crossing takes it once the request is seen. Counters count a lookup's errors when its result leaves the east pins, so a read that follows a lookup by a dozen ``clk`` cycles includes it.
+
+The uncorrectable-table flags (release 1.1) tell firmware which table to reload after a pipe's UNCORRECTABLE counter has moved. A flag is set by every uncorrectable half word that its table returns to the pipe's UNCORRECTABLE counter, also when that counter is saturated and when a counter write clears it in the same cycle. A flag is cleared only by a write of 1 to its bit and by a ``clk``-domain reset, and a flag that is set and cleared in the same cycle stays set. A counter write leaves the flags alone. Like the counters, a flag read that follows a lookup by a dozen ``clk`` cycles sees it. The frozen design and the kit-update design (releases 1.0) do not decode 0x070 and 0x074, so accesses there end with ERROR.
 
 STATUS bit 3 is set when a COMMIT write ends OKAY and cleared a few ``hclk`` cycles after the commit ends or is cut. Bit 2 is set when the ``clk`` domain enters reset while bit 3 is set. Bit 1 reads high while bit 0 is high, whatever its sticky state.
 
