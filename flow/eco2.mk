@@ -24,10 +24,77 @@ $(ECO2_SRC)/rtl/files.f: $(TSU_ECO2_BUILD)/sums/sources
 eco2-sources: $(ECO2_SRC)/rtl/files.f
 
 # The patched RTL goes through the frozen design's own synthesis, in a make
-# of its own, which holds the rule for the netlist.
+# of its own, which holds the rule for the netlist. That make reads no more
+# of this file.
 ifneq ($(TSU_BUILD),$(TSU_ECO2_BUILD))
 $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v: $(ECO2_SRC)/rtl/files.f flow-sums-always
 	@$(MAKE) --no-print-directory TSU_BUILD=$(TSU_ECO2_BUILD) TSU_FILE_LIST=$(ECO2_SRC)/rtl/files.f synth
-endif
 
 eco2-synth: $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v
+
+.PHONY: eco2-patch eco2
+
+# The changed registers and their new cones, found by simulating both
+# synthesis netlists from the same random register and port values.
+ECO2_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO2_LIBS = $(foreach vt,LVT RVT SLVT,$(ECO2_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ECO2_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ECO2_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO2_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO2_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(ECO2_LIB_DIR)/fakeram_256x64.lib $(ECO2_LIB_DIR)/fakeram7_128x64.lib
+
+$(TSU_ECO2_BUILD)/sums/patch: $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v flow-sums-always
+	$(call content_sum,$(TSU_BUILD)/synth/$(TSU_TOP).v $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v flow/eco2_patch.py,$(ECO2_LIBS))
+
+$(TSU_ECO2_BUILD)/patch/patch.tcl: $(TSU_ECO2_BUILD)/sums/patch
+	@mkdir -p $(@D)
+	python3 flow/eco2_patch.py --before $(TSU_BUILD)/synth/$(TSU_TOP).v --after $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v \
+		$(addprefix --lib ,$(ECO2_LIBS)) --tcl $@ --report $(@D)/patch_report.txt
+
+eco2-patch: $(TSU_ECO2_BUILD)/patch/patch.tcl
+
+# $(call run_eco2_stage,NAME,COMMAND) runs a stage of this ECO with its log
+define run_eco2_stage
+	@mkdir -p $(TSU_ECO2_BUILD)/logs $(TSU_ECO2_BUILD)/reports
+	@echo "eco2: $(1)"
+	@$(2) > $(TSU_ECO2_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(TSU_ECO2_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+ECO2_ENV = FLOW_DIR=flow FLOW_TOP=$(TSU_TOP) FLOW_SDC=$(TSU_FLOW_SDC) FLOW_FUNC_SDC=$(TSU_FUNC_SDC) \
+	FLOW_SHIFT_SDC=$(TSU_SHIFT_SDC) FLOW_REPORTS=$(TSU_ECO2_BUILD)/reports ECO_KIT=$(KIT_DIR)
+
+# the patch, placement, stitching, repair and new wires, from the kit-update
+# ECO's final database
+ECO2_INPUTS = $(TSU_ECO_BUILD)/final/$(TSU_TOP).odb $(TSU_ECO2_BUILD)/patch/patch.tcl $(TSU_FLOW_SDC) \
+	$(ECO_SCRIPTS) flow/eco2.tcl
+
+$(TSU_ECO2_BUILD)/sums/eco: $(TSU_ECO_BUILD)/final/$(TSU_TOP).odb $(TSU_ECO2_BUILD)/patch/patch.tcl \
+		$(KIT_BUILD)/kit_update.txt flow-sums-always
+	$(call content_sum,$(ECO2_INPUTS) $(KIT_FILES),$(PNR))
+
+$(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb: $(TSU_ECO2_BUILD)/sums/eco
+	@mkdir -p $(@D) $(TSU_ECO2_BUILD)/steps
+	$(call run_eco2_stage,eco,$(ECO2_ENV) FLOW_IN=$(TSU_ECO_BUILD)/final/$(TSU_TOP) \
+		ECO2_PATCH=$(TSU_ECO2_BUILD)/patch/patch.tcl FLOW_STEPS=$(TSU_ECO2_BUILD)/steps \
+		FLOW_OUT=$(basename $@) $(PNR) flow/eco2.tcl)
+	@grep '^eco' $(TSU_ECO2_BUILD)/logs/eco.log
+
+$(TSU_ECO2_BUILD)/sums/finish: $(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb $(KIT_BUILD)/kit_update.txt flow-sums-always
+	$(call content_sum,$(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb $(ECO_SCRIPTS) flow/eco_finish.tcl $(KIT_FILES),$(PNR))
+
+$(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb: $(TSU_ECO2_BUILD)/sums/finish
+	@mkdir -p $(@D)
+	$(call run_eco2_stage,finish,$(ECO2_ENV) FLOW_IN=$(TSU_ECO2_BUILD)/route/$(TSU_TOP) FLOW_OUT=$(basename $@) \
+		$(PNR) flow/eco_finish.tcl)
+
+$(TSU_ECO2_BUILD)/sums/gds: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb flow-sums-always
+	$(call content_sum,$(TSU_ECO2_BUILD)/final/$(TSU_TOP).def flow/gds.py,$(GDS_ABSTRACTS) $(FLOW_KIT))
+
+$(TSU_ECO2_BUILD)/final/$(TSU_TOP).gds: $(TSU_ECO2_BUILD)/sums/gds
+	$(call run_eco2_stage,gds,$(KLAYOUT_PYTHON) flow/gds.py --def $(TSU_ECO2_BUILD)/final/$(TSU_TOP).def --gds $@ \
+		--top $(TSU_TOP) --abstract $(GDS_ABSTRACTS))
+
+eco2: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb $(TSU_ECO2_BUILD)/final/$(TSU_TOP).gds
+
+endif
