@@ -39,3 +39,4 @@ tool-versions:
 
 # checks on the routed netlist
 -include tools/scan_sim.mk
+-include tools/eco2_equivalence.mk
