@@ -97,4 +97,48 @@ $(TSU_ECO2_BUILD)/final/$(TSU_TOP).gds: $(TSU_ECO2_BUILD)/sums/gds
 
 eco2: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb $(TSU_ECO2_BUILD)/final/$(TSU_TOP).gds
 
+.PHONY: eco2-report eco2-gate eco2-early eco2-scan-sim eco2-signoff-checks eco2-checks
+
+# figures of the finished layout on the updated extraction rules, and the
+# gate that CI holds them to
+eco2-report: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb
+	$(call run_eco2_stage,eco_congestion,$(ECO2_ENV) FLOW_IN=$(TSU_ECO2_BUILD)/final/$(TSU_TOP) \
+		$(PNR) flow/eco_congestion.tcl)
+	$(call run_eco2_stage,eco_report,$(ECO2_ENV) FLOW_IN=$(TSU_ECO2_BUILD)/final/$(TSU_TOP) \
+		FLOW_SPEF=$(TSU_ECO2_BUILD)/final/$(TSU_TOP).spef \
+		FLOW_GLOBAL_ROUTE_LOG=$(TSU_ECO2_BUILD)/logs/eco_congestion.log $(PNR) flow/eco_report.tcl)
+	@cat $(TSU_ECO2_BUILD)/reports/eco_report.txt
+	@cat $(TSU_ECO2_BUILD)/reports/eco_report_groups.txt
+
+eco2-gate: eco2-report
+	python3 checks/route_gate.py $(TSU_ECO2_BUILD)/reports/eco_report.txt signoff/pending
+
+# constraints and taps on the placed and repaired database, before its new wires
+eco2-early: $(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb
+	signoff run signoff/tsu_eco2.toml --early $(TSU_ECO2_BUILD)/steps/repair.def --out $(SIGNOFF_OUT)/eco2_early
+
+# scan shift through every chain, against the chain table that the ECO traced
+eco2-scan-sim: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb
+	$(MAKE) scan-sim SCAN_SIM_DIR=build/scan_sim_eco2 SCAN_SIM_NETLIST=$(TSU_ECO2_BUILD)/final/$(TSU_TOP).v \
+		SCAN_SIM_REPORT=$(TSU_ECO2_BUILD)/reports/scan_chains.txt
+
+# the checks of targets that sign-off does not measure, against the
+# kit-update layout as the start
+ECO2_CHECKS_OUT := build/checks_eco2
+eco2-signoff-checks: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb
+	@mkdir -p $(ECO2_CHECKS_OUT)
+	@set -o pipefail; { \
+		status=0; \
+		python3 checks/slvt_share.py $(TSU_ECO2_BUILD)/final/$(TSU_TOP).def || status=1; \
+		python3 checks/instance_count.py $(TSU_ECO2_BUILD)/final/$(TSU_TOP).def rtl/tsu.sv || status=1; \
+		python3 checks/ir_drop.py $(SIGNOFF_OUT)/tsu_eco2/report.json || status=1; \
+		python3 checks/latency.py $(SIGNOFF_OUT)/tsu_eco2/bench || status=1; \
+		exit $$status; \
+	} 2>&1 | tee $(ECO2_CHECKS_OUT)/checks.txt
+	$(MAKE) eco2-checks
+
+eco2-checks: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb
+	$(MAKE) eco-checks CHECKS_OUT=$(ECO2_CHECKS_OUT) ECO_FROZEN_DEF=$(TSU_ECO_BUILD)/final/$(TSU_TOP).def \
+		ECO_DEF=$(TSU_ECO2_BUILD)/final/$(TSU_TOP).def
+
 endif

@@ -347,6 +347,70 @@ dict for {stage members} $groups {
 }
 close $file
 
+# The chain table, traced again from each scan input through repeaters
+proc next_hops {net} {
+    set flops {}
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            }
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $flops $nets]
+}
+
+proc trace_chain {chain} {
+    global block
+    set frontier [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set flops {}
+    for {set step 0} {$step < 100000} {incr step} {
+        set found {}
+        set further {}
+        foreach net $frontier {
+            lassign [next_hops $net] next_flops next_nets
+            lappend found {*}$next_flops
+            lappend further {*}$next_nets
+        }
+        if {[llength $found] > 1} {
+            error "eco2: chain $chain forks after [llength $flops] flops"
+        }
+        if {[llength $found] == 1} {
+            set flop [lindex $found 0]
+            lappend flops $flop
+            set frontier [list [[$flop findITerm QN] getNet]]
+        } elseif {[llength $further]} {
+            set frontier $further
+        } else {
+            break
+        }
+    }
+    return $flops
+}
+
+set file [open $reports/scan_chains.txt w]
+puts $file [join {chain clock flops first last} "\t"]
+set chain 0
+while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
+    set flops [trace_chain $chain]
+    set root [lindex [clock_source [[[lindex $flops 0] findITerm CLK] getNet]] 0]
+    set first [string map {\\ ""} [[lindex $flops 0] getName]]
+    set last [string map {\\ ""} [[lindex $flops end] getName]]
+    puts $file [join [list $chain $root [llength $flops] $first $last] "\t"]
+    incr chain
+}
+close $file
+
 set file [open $reports/eco2_cells.txt w]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
     puts $file "added [$inst getName] [[$inst getMaster] getName]"
