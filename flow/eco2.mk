@@ -141,4 +141,22 @@ eco2-checks: $(TSU_ECO2_BUILD)/final/$(TSU_TOP).odb
 	$(MAKE) eco-checks CHECKS_OUT=$(ECO2_CHECKS_OUT) ECO_FROZEN_DEF=$(TSU_ECO_BUILD)/final/$(TSU_TOP).def \
 		ECO_DEF=$(TSU_ECO2_BUILD)/final/$(TSU_TOP).def
 
+.PHONY: eco2-frozen-check eco2-frozen-check-bad
+
+# The sign-off's frozen exceptions must name exactly the flops that the ECO
+# added and the cells that it removed. signoff/tsu_eco2_frozen.toml is written
+# from the log by the same script with --write.
+eco2-frozen-check: $(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb
+	python3 flow/eco2_frozen.py $(TSU_ECO2_BUILD)/reports/eco2_cells.txt signoff/tsu_eco2_frozen.toml
+
+# a log with one removed cell more must fail
+eco2-frozen-check-bad: $(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb
+	@mkdir -p $(ECO2_CHECKS_OUT)
+	@{ cat $(TSU_ECO2_BUILD)/reports/eco2_cells.txt; echo "removed _no_such_cell_ INVx1_ASAP7_75t_R"; } \
+		> $(ECO2_CHECKS_OUT)/eco2_cells_bad.txt
+	@if python3 flow/eco2_frozen.py $(ECO2_CHECKS_OUT)/eco2_cells_bad.txt signoff/tsu_eco2_frozen.toml \
+		> $(ECO2_CHECKS_OUT)/frozen_bad.txt; then cat $(ECO2_CHECKS_OUT)/frozen_bad.txt; \
+		echo "eco2-frozen-check-bad: a log with an extra cell passed"; exit 1; fi
+	@grep -x 'eco2_frozen: _no_such_cell_ is in the ECO log but not excepted' $(ECO2_CHECKS_OUT)/frozen_bad.txt
+
 endif

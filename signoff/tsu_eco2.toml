@@ -1,12 +1,11 @@
 # Sign-off of release 1.1: the uncorrectable-table flags, a functional ECO
 # on the kit-update layout, on the updated kit
 
-include = ["signoff/tsu_eco2.limits.toml", "signoff/tsu_design.toml"]
+include = ["signoff/tsu_eco2.limits.toml", "signoff/tsu_design.toml", "signoff/tsu_eco2_frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
 [vars]
-start = "build/tsu_eco/final"
 final = "build/tsu_eco2/final"
 kit = "build/kit"
 
@@ -30,8 +29,3 @@ rcx = "$kit/rcx_patterns.rules"
 name = "FF"
 lib = ["$kit/lib/asap7sc7p5t_*_FF_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
-
-[frozen]
-start = "$start/tsu.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds the flag registers and their cones and removes the cones they replace, so logic, netlist and wires change; logic is left out because the equivalence proof against the patched RTL stands for it"
