@@ -32,7 +32,7 @@ def log_names(path):
 
 def toml_names(path):
     text = pathlib.Path(path).read_text()
-    match = re.search(r"^except\s*=\s*\[(.*?)\]", text, re.M | re.S)
+    match = re.search(r"^except\s*=\s*\[(.*?)^\]", text, re.M | re.S)
     if not match:
         sys.exit(f"eco2_frozen: {path} has no except list")
     return sorted(re.findall(r'"([^"]*)"', match.group(1)))
