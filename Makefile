@@ -21,8 +21,8 @@ include flow/views.mk
 .PHONY: test function early model-selftest vectors-check bench signoff
 
 # What CI runs on every landing, in two branches side by side: the checks
-# on the RTL, and the layout of both levels with the checks that read it.
-# Each branch runs its steps one after the other.
+# on the RTL, and the layout of all three levels with the checks that read
+# it. Each branch runs its steps one after the other.
 .PHONY: test-function test-layout
 test:
 	$(MAKE) -j2 test-function test-layout
@@ -33,7 +33,8 @@ test-function:
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
 		kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
-		pictures-bad views views-check-bad
+		eco2 eco2-gate eco2-early eco2-equivalence eco2-frozen-check eco2-frozen-check-bad eco2-checks \
+		eco2-scan-sim pictures-bad views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:
@@ -54,18 +55,20 @@ function:
 early: $(TSU_BUILD)/place/$(TSU_TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(TSU_BUILD)/place/$(TSU_TOP).def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off of both levels from a clean build, the frozen design
-# and the ECO, then the project's own checks on each. Everything runs even
-# after a failure, so that every figure is seen. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# The whole sign-off of all three levels from a clean build, the frozen
+# design, the kit-update ECO and release 1.1, then the project's own checks
+# on each. Everything runs even after a failure, so that every figure is
+# seen. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish eco
+signoff: finish eco eco2
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu; echo $$? > $(SIGNOFF_OUT)/tsu.status
 	-signoff run signoff/tsu_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco; echo $$? > $(SIGNOFF_OUT)/tsu_eco.status
+	-signoff run signoff/tsu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco2; echo $$? > $(SIGNOFF_OUT)/tsu_eco2.status
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
-	@status=0; for part in tsu tsu_eco checks eco_checks; do \
+	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
+	@status=0; for part in tsu tsu_eco tsu_eco2 checks eco_checks eco2_checks; do \
 		echo "signoff: $$part exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \
 		test "$$(cat $(SIGNOFF_OUT)/$$part.status)" = 0 || status=1; \
 	done; exit $$status

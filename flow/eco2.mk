@@ -159,4 +159,12 @@ eco2-frozen-check-bad: $(TSU_ECO2_BUILD)/route/$(TSU_TOP).odb
 		echo "eco2-frozen-check-bad: a log with an extra cell passed"; exit 1; fi
 	@grep -x 'eco2_frozen: _no_such_cell_ is in the ECO log but not excepted' $(ECO2_CHECKS_OUT)/frozen_bad.txt
 
+.PHONY: eco2-picture
+
+# the layout with its added, removed and resized cells marked, against the
+# kit-update layout
+eco2-picture: eco2-checks
+	$(MAKE) eco-picture PICTURE_BUILD=build/pictures/eco2 ECO_PICTURE_DEF=$(TSU_ECO2_BUILD)/final/$(TSU_TOP).def \
+		ECO_PICTURE_LIST=$(ECO2_CHECKS_OUT)/eco_changed.txt ECO_PICTURE=$(TSU_ECO2_BUILD)/reports/eco2.png
+
 endif

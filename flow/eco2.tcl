@@ -38,6 +38,24 @@ foreach leaf $eco2_leaves {
             error "eco2: no port $owner"
         }
         set net [$bterm getNet]
+        # An input port that feeds one buffer is read behind that buffer, so
+        # that the port keeps a single load.
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1} {
+            set buffer [[lindex $loads 0] getInst]
+            if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set net [$iterm getNet]
+                    }
+                }
+            }
+        }
     } else {
         set inst [$block findInst $owner]
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block for chip integration, and their checks
 #
-# make views builds and checks both designs' views, the ECO's on the
-# updated kit. design-views and design-views-check serve one design, named
+# make views builds and checks the views of all three designs, the ECOs' on
+# the updated kit. design-views and design-views-check serve one design, named
 # by the VIEWS_* variables.
 
 VIEWS_DESIGN ?= tsu
@@ -49,9 +49,13 @@ endef
 VIEWS_ECO = VIEWS_DESIGN=tsu_eco VIEWS_BUILD=eco VIEWS_LIB_DIR=$(KIT_BUILD)/lib \
 	VIEWS_RCX=$(KIT_BUILD)/rcx_patterns.rules VIEWS_SETRC=$(KIT_BUILD)/setRC.tcl
 
+VIEWS_ECO2 = VIEWS_DESIGN=tsu_eco2 VIEWS_BUILD=eco2 VIEWS_LIB_DIR=$(KIT_BUILD)/lib \
+	VIEWS_RCX=$(KIT_BUILD)/rcx_patterns.rules VIEWS_SETRC=$(KIT_BUILD)/setRC.tcl
+
 views:
 	$(MAKE) design-views design-views-check
 	$(MAKE) design-views design-views-check $(VIEWS_ECO)
+	$(MAKE) design-views design-views-check $(VIEWS_ECO2)
 
 design-views: $(VIEWS_FILES)
 
