@@ -391,6 +391,51 @@ Retention
 
 An instance of the frozen database counts as retained only if the ECO database holds an instance of its name at the same origin and orientation. A resized cell at its own origin and orientation counts as retained, and a moved or removed one does not. Fill cells are left out of both counts, since the ECO removes the fill and places it again around the changed cells. Tap cells count as standard cells. Macros are held separately: each must keep its master, origin and orientation and stay fixed. checks/retention.py and checks/macros_frozen.py apply these definitions.
 
+Release 1.1: uncorrectable-table flags
+======================================
+
+Firmware that sees a pipe's UNCORRECTABLE counter move cannot tell which table holds the bad entry, so it reloads every table. Release 1.1 adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), one flag per table and pipe, as doc/interface.rst describes them. We take the change as a functional ECO on the released layout (``tsu_eco``), the way it would be taken after tape-out. The frozen design and the kit-update ECO stay as they are and keep their sign-off.
+
+The change
+----------
+
+Each pipe's result stage already forms the uncorrectable bits of its S7 results, and their sum feeds the UNCORRECTABLE counter two cycles later. The five flags of a pipe stand beside them, in ``tsu_result_stage``, and each is set by the OR of its table's two half-word bits, so a flag sees exactly what the counter counts, whatever the counter does in that cycle. The register block decodes a write to 0x070 or 0x074 into five clear bits for that pipe and reads the flags through its read mux. The clear and the read each cross the block in one ``clk`` cycle, as the counters' own step does. The AHB slave's list of ``clk``-domain words gains words 28 and 29, because without them both addresses end with ERROR on the ``hclk`` side and never cross.
+
+We keep the flags at the result stage rather than beside the counters, because the per-table bits would otherwise need a pipeline of their own across the block (20 flops instead of 10). The flags have no enable, so synthesis puts them on the ungated clock, and no counter's clock gate can swallow a clear. A set wins over a clear in the same cycle, and only a write of 1 and the ``clk``-domain reset clear a flag.
+
+The patch set
+-------------
+
+The released RTL, testbench and model stay in rtl/, tb/ and model/ unchanged. The change is a set of unified diffs in eco/ (rtl.patch, bench.patch and model.patch), and ``make eco2-sources`` applies them, in name order, to a copy in build/tsu_eco2/src with file lists that name the copy. eco/design.json is the patched design's description for sign-off, and signoff/tsu_eco2.toml its configuration, with the locked limits of the frozen design.
+
+Deriving the netlist change
+---------------------------
+
+No tool computes the patch, so we derive it by script and never edit a netlist by hand.
+
+#. The patched RTL goes through the frozen design's own synthesis script (``make eco2-synth``). Register names follow the RTL, so every unchanged register keeps its name.
+#. flow/eco2_patch.py reads both synthesis netlists and compares every endpoint (register data, clock-gate enables, macro inputs and output ports) by simulating both from the same random register, port and macro values, 8 rounds of 65,536 patterns. A register whose next state differs in any pattern is changed, and a register that only the patched netlist holds is new.
+#. The script takes the changed and new registers' fan-in cones from the patched netlist, up to registers, macros and ports, and writes them as a patch for the layout (build/tsu_eco2/patch/patch.tcl). The cones' gates get new names, the registers keep theirs.
+#. The ECO stage removes the cells that the old cones leave without a load.
+
+The simulation only decides what to copy. The equivalence proof of the ECO netlist against the patched RTL decides whether the copy is right, and the same proof against the released RTL must fail.
+
+ECO steps
+---------
+
+flow/eco2.tcl runs on the final database of ``tsu_eco`` with the updated kit, and saves a database after each step (build/tsu_eco2/steps/).
+
+#. Remove the fill, and time the start layout.
+#. Add the cone cells and the new registers, connect the changed registers' data pins to their new cones, and sweep the old cones. New registers are the LVT scan flop ``SDFHx1``.
+#. Place each new cell at the mean of the placed cells on its nets, then legalize with every unchanged cell locked.
+#. Connect each new register's clock to the leaf net of the nearest flop on an ungated ``clk`` branch, and its scan enable to the nearest flop's.
+#. Stitch each pipe's five flags, in name order, into the nearest ``clk`` chain between a flop and its successor, and trace the chain table again from the scan inputs (build/tsu_eco2/reports/scan_chains.txt).
+#. Route every net whose pins changed, extract with the updated rules and time.
+#. Repair setup to a margin of 40 ps and hold to 5 ps, at SS and FF with the flow's SDC, which covers both modes. The copied cones come sized for synthesis' short-wire estimate, and the flag paths cross the block, so they need the larger setup margin. Every older path already has more.
+#. Legalize, route the changed nets again, refill, and merge the GDS.
+
+The sign-off's ``frozen`` check compares the result with ``tsu_eco``'s final DEF and keeps ports, pins, pin order, outline, placement and clock tree. The added flags are new clock sinks and the sweep removes cells, so both stand by name in the ``except`` list of signoff/tsu_eco2_frozen.toml, which flow/eco2_frozen.py writes from the ECO's log (build/tsu_eco2/reports/eco2_cells.txt). ``make eco2-frozen-check`` fails if the two differ. ``logic`` is left out, because new registers cannot pass it, and the equivalence proof stands for it. Retention is defined as for the kit-update ECO, against ``tsu_eco``.
+
 Size
 ====
 

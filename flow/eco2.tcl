@@ -115,7 +115,9 @@ foreach register $eco2_new_registers {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_L$} $master -> drive]} {
         error "eco2: the new register $name is a $master, not an LVT DFFHQN"
     }
-    set inst [new_instance SDFHx${drive}_ASAP7_75t_L $name]
+    # The database holds register names with their brackets escaped, as
+    # the written netlist and parasitics name them.
+    set inst [new_instance SDFHx${drive}_ASAP7_75t_L [string map {[ \\[ ] \\]} $name]]
     [$inst findITerm D] connect [patch_net $data]
     [$inst findITerm QN] connect [patch_net $output]
     lappend added $inst
