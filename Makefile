@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk
 include flow/eco2.mk
+DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2
+include flow/drc.mk
 include flow/pictures.mk
 include checks/checks.mk
 include checks/eco_checks.mk
@@ -34,7 +36,7 @@ test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
 		kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
 		eco2 eco2-gate eco2-early eco2-equivalence eco2-frozen-check eco2-frozen-check-bad eco2-checks \
-		eco2-scan-sim pictures-bad views views-check-bad
+		eco2-scan-sim drc-count drc-count-bad pictures-bad views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:
@@ -67,7 +69,7 @@ signoff: finish eco eco2
 	-signoff run signoff/tsu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco2; echo $$? > $(SIGNOFF_OUT)/tsu_eco2.status
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
-	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
+	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check drc-count; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
 	@status=0; for part in tsu tsu_eco tsu_eco2 checks eco_checks eco2_checks; do \
 		echo "signoff: $$part exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \
 		test "$$(cat $(SIGNOFF_OUT)/$$part.status)" = 0 || status=1; \
