@@ -36,6 +36,7 @@ tool-versions:
 -include tools/equivalence.mk
 -include tools/reset_sim.mk
 -include tools/counter_sim.mk
+-include tools/eco2_sim.mk
 
 # checks on the routed netlist
 -include tools/scan_sim.mk
