@@ -66,7 +66,7 @@
       "+test=cut_commit",
       "+test=hclk_reset +seed=1",
       "+test=hclk_reset +seed=2",
-      "+test=model_cases",
+      "+test=model_cases,uncorrectable_tables",
       "+test=saturation"
     ]
   },
