@@ -239,3 +239,107 @@ Only the phase-drop counters are taken to their top through the ports, because a
 For the error counters ``+test=saturation`` takes ``+counter_start=H`` (hex). With it, the four error counters must read H when the rounds of the run begin, and the bench raises its variable ``counter_start_due`` a few quiet cycles before. The bench drives the design through its ports alone, so that it also runs on the netlists, and H has to be put there from outside. ``make counter-sim`` runs the RTL under a wrapper (tests/counter_saturation_tb.sv) that instantiates ``tsu_tb`` and deposits H into the four counter registers when ``counter_start_due`` rises. The sign-off runs the bench without it. With H = FFFFFFF9 the first round leaves the counters at 0xFFFFFFFD, and the second takes them to 0xFFFFFFFF with three or more counts arriving in one cycle. They must then stay at 0xFFFFFFFF, and count from zero after a clear.
 
 Without the deposit, ``+counter_start=FFFFFFF9`` makes the run fail at its first counter read (``counter 0x060 reads 0, expected 4294967289``), and ``make counter-sim-bad`` requires that failure. Against a copy of the RTL whose counters wrap instead of saturating, the run fails on both phase-drop counters (``reads 5, expected 65535``) and, with the deposit, on all four error counters.
+
+Release 1.1: uncorrectable-table flags
+======================================
+
+Release 1.1 adds P0_UNCORRECTABLE_TABLES and P1_UNCORRECTABLE_TABLES at 0x070 and 0x074. The bench change is a patch like the RTL change (eco/bench.patch), so the released bench above stays as it is, and ``make eco2-sources`` applies it to the copy in build/tsu_eco2/src that the sign-off of ``tsu_eco2`` runs.
+
+The patched register model keeps five flags per pipe. A predicted lookup sets the flag of its table on its pipe whenever it adds an uncorrectable half word to that pipe's counter (ECC enabled and the table live), a write of 1 clears a flag, and a ``clk``-domain reset clears them all. Wherever a run reads the counters it also reads both flag registers, and where it clears the counters it also writes random ones to the flags, so all twelve runs check the flags too. Note that this makes every run a little longer (the workload run takes 18,365 cycles). The protocol run uses 0x078 as its unmapped example in place of 0x070.
+
+The sign-off accepts twelve runs at most, so the new run goes behind the model-check cases in one entry, ``+test=model_cases,uncorrectable_tables``. ``+test`` takes a comma-separated list and runs its parts one after the other.
+
+Named checks
+------------
+
+``+test=uncorrectable_tables`` loads four entries into every table: one with a double flip in the low half word, one in the high half word, one in both halves and one with a single flip. It then runs the checks below in order. Each check prints ``PASS check NAME`` or ``FAIL check NAME``, and the run passes only when every check it started has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - ``set``
+     - An uncorrectable lookup of each hot table and of the cold table, on one pipe at a time, sets exactly the flag of that table on that pipe, and every other bit of both registers reads 0. Low, high and both half words are used.
+   * - ``w1c``
+     - With every flag set, writes of 0 and of the unlisted bits change nothing. Writes of 1 clear one flag at a time and leave the others and the other pipe's. Reads and writes of both offsets end OKAY.
+   * - ``set_only_by_uncorrectable``
+     - Corrected half words, lookups with ECC disabled, lookups of tables that are not live and cold lookups in the wrong phase set no flag.
+   * - ``counter_write``
+     - Writes to all eight counters leave every flag set.
+   * - ``traffic``
+     - After 600 cycles of random lookups over the error entries and clean ones, the flags and counters match the model.
+   * - ``hclk_reset``
+     - An ``hclk`` reset leaves the flags set. Then five more, each followed at once by one access to STATUS, CONFIG or an unmapped address, which the slave holds until it leaves reset and must then answer as usual.
+   * - ``clk_reset``
+     - A ``clk``-domain reset under full traffic clears every flag.
+   * - ``set_in_counter_write``
+     - An uncorrectable half word whose count meets a write to the pipe's UNCORRECTABLE counter leaves the counter at 0 and sets the flag (see below).
+   * - ``set_with_clear``
+     - A flag cleared around a count reads 0 up to one slot and 1 from the next on (see below).
+   * - ``set_saturated``
+     - Only with ``+counter_start=H``. Both UNCORRECTABLE counters must read H, reach 0xFFFFFFFF and stay there while an uncorrectable lookup of each table sets its flag.
+   * - ``base_error``
+     - Only with ``+base_design``, for the release 1.0 designs. Every read and write of both offsets, before and after uncorrectable lookups, ends with the two ERROR cycles and no wait state, and no flag is expected.
+
+The two same-cycle checks need a write that reaches the ``clk`` side in a known cycle. At 690 ps and 2 ns both clocks return to the same phase every 200 ``clk`` cycles (138 ns). Each trial therefore waits 40 idle cycles so that the crossing starts from rest, starts its lookups 16 cycles before such a cycle and issues the write in it. The write then lands in the same cycle of every trial, and slot k below is the k-th cycle after the lookups start. A clock period with no common phase within 4,000 cycles fails the check.
+
+A first trial presents a lookup with two uncorrectable half words in every slot from 0 to 47 and writes the counter. The counts that are left show which slot's count met the write (slot 16 on both pipes). ``set_in_counter_write`` then puts one uncorrectable half word into each of slots 13 to 19 in turn, with the same write. The flag must be set after every trial, and the counter must read 0 up to that slot and 1 after it, so the count that met the write was dropped by the counter and still set the flag. ``set_with_clear`` repeats the sweep over slots 14 to 24 with a write of 1 to the flag instead. The flag must read 0 up to one slot and 1 from the next on. The RTL keeps the counts from slot 19 on, on both pipes, so its clear acts three slots later in the flag's path than the counter write does in the counter's. Which slot's count meets the clear inside the flag register can't be seen at the ports. This check therefore shows that the clear acts in one fixed cycle and that later counts set the flag again, but not that a set in the clear's own cycle wins over it.
+
+Runs outside the sign-off
+-------------------------
+
+These runs use the team's four-state simulator (see tools/README.rst). Each took under a second on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run
+     - Passes when
+   * - ``make eco2-bench-base``
+     - ``+test=uncorrectable_tables +base_design`` on the released RTL with the patched bench
+     - ``base_error`` and the run pass
+   * - ``make eco2-bench-bad``
+     - ``+test=uncorrectable_tables`` on the released RTL
+     - the run fails, with ``read of 0x070 ended ERROR, expected OKAY`` and ``FAIL check set``
+   * - ``make eco2-counter-sim``
+     - ``+test=uncorrectable_tables +counter_start=FFFFFFFE`` on the patched RTL, under tests/uncorrectable_saturation_tb.sv (added by the patch), which deposits the start into both UNCORRECTABLE counters when the bench raises ``counter_start_due``
+     - ``set_saturated`` and the run pass. The first lookup takes the counters to 0xFFFFFFFF, and four more at the top each set their flag.
+   * - ``make eco2-counter-sim-bad``
+     - the same without the deposit
+     - the run fails, with ``counter 0x064 reads 0, expected 4294967294`` and ``FAIL check set_saturated``
+
+The patched bench with ``+base_design`` also fails on the patched RTL, because both offsets answer OKAY after a data phase of six cycles.
+
+Sign-off figures
+----------------
+
+``signoff run signoff/tsu_eco2.toml --only lock,design,bench,coverage,mutants -j 4`` passed all five checks, with its logs in build/signoff/eco2_function. It took 4 min 50 s (bench 169 s, coverage 240 s and mutants 287 s, side by side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - line coverage
+     - 100% (610 of 610)
+     - 90%
+   * - branch coverage
+     - 100% (294 of 294)
+     - 90%
+   * - mutants caught, all
+     - 30 of 30 (one more proved equivalent, two set aside by rule)
+     - 26 of 30
+   * - mutants caught, control
+     - 20 of 20 (one more proved equivalent, one set aside by rule)
+     - 14 of 20
+   * - clk cycles of ``+test=model_cases,uncorrectable_tables``
+     - 36,203, in 0.81 s
+     -
+   * - all twelve runs in Verilator
+     - 12.9 s
+     - 40 s
+
+Before the ``hclk_reset`` check got its first-cycle accesses, the only lines not reached were the six of the AHB slave's path for a held access to STATUS, CONFIG or an unmapped address. A second draw of mutants (``--seed 2``, logs in build/signoff/eco2_mutants_seed2) caught 29 of 30 and 19 of 20. Its two survivors are in release 1.0 logic: the reset condition of the register block's commit answer, inverted, and the reset condition of the updater's control-token trail, stuck at reset. No run tells either of them from the design, so they stand as open work on the bench. The sign-off takes the first draw.
