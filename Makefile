@@ -30,7 +30,8 @@ test:
 	$(MAKE) -j2 test-function test-layout
 
 test-function:
-	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad
+	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad \
+		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad
 
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
@@ -52,6 +53,14 @@ vectors-check:
 # lock, design description, every bench run on the RTL, coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+# the same on release 1.1's patched model, RTL and bench
+.PHONY: eco2-model-selftest eco2-function
+eco2-model-selftest: eco2-sources
+	python3 $(ECO2_SRC)/model/tsu_model.py --selftest
+
+eco2-function: eco2-sources
+	signoff run signoff/tsu_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/eco2_function
 
 # constraints and taps on the placed design
 early: $(TSU_BUILD)/place/$(TSU_TOP).odb
