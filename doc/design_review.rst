@@ -177,3 +177,43 @@ A reading of the frozen design's sign-off before the kit-update ECO found these 
      - minor
      - The README shows the floorplan picture, with macro outlines over the placement and the routing dimmed. The full routed picture stays in the documents, and the ECO's picture marks its changed cells.
      - ``make floorplan-picture``, ``make eco-picture`` and ``make pictures-bad``.
+
+Release 1.1 review
+==================
+
+The plan for the uncorrectable-table flags and their functional ECO was read against the requirements and the landed RTL and interface. These are its five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Firmware reads 0x070. The AHB slave decodes the map on ``hclk`` and lists only the existing ``clk``-domain words, so words 28 and 29 end with ERROR and no request crosses. The bench's protocol run also used 0x070 as its unmapped example.
+     - serious
+     - The slave's list of ``clk``-domain words gains 28 and 29 in the RTL patch, so the ECO changes ``hclk`` logic too (``held_remote`` and ``ahb_hresp``). The patched bench uses 0x078 as its unmapped example, and ``tsu_eco2`` has its own design description (eco/design.json).
+     - Checks ``set`` and ``w1c`` (OKAY reads and writes of both offsets) on the patched RTL and in the sign-off's gate-level runs; ``make eco2-bench-base`` (ERROR on the released RTL) and ``make eco2-bench-bad``.
+   * - E2
+     - Copying the kit-update ECO's ``frozen`` keep list would fail: ``logic`` allows no new register, ``clock_tree`` counts the added sinks, and ``placement`` counts the removed cells.
+     - serious
+     - ``tsu_eco2`` keeps ports, pins, pin order, outline, placement and clock tree, with the added flops and removed cells named under ``except``. ``logic`` is left out, and the equivalence proof against the patched RTL stands for it.
+     - The sign-off's ``frozen`` check with signoff/tsu_eco2_frozen.toml, which flow/eco2_frozen.py writes from the ECO's log; ``make eco2-frozen-check`` (the list equals the log, name for name) and ``make eco2-frozen-check-bad``.
+   * - E3
+     - A flag hung on the uncorrectable counter's gated clock would keep its value through a W1C write to 0x070, which opens no gate.
+     - minor
+     - The flags have no enable, so synthesis gives them the ungated clock, and the ECO connects each to the leaf net of the nearest flop on an ungated ``clk`` branch.
+     - Check ``w1c`` on the ECO netlist (the sign-off's gate-level runs), and the equivalence proof of the ECO netlist against the patched RTL (``make eco2-equivalence``).
+   * - E4
+     - An uncorrectable half word in the cycle of a counter write: the counter ends at 0, so a flag set by "what the counter counts" would stay clear, and "whatever clears the counters" read as a counter write clearing the flags.
+     - minor
+     - The flag follows the counter's input, not its count, and only a write of 1 and a ``clk``-domain reset clear it.
+     - Checks ``set_in_counter_write`` (counter 0, flag set) and ``counter_write``.
+   * - E5
+     - Five flags stitched into a 629-flop chain make it 634 long and no longer inverting, while the integration notes gave the old table.
+     - minor
+     - The ECO traces the chains again from the scan inputs after stitching, and the integration notes give the new table.
+     - ``make eco2-scan-sim``: the scan shift through all 16 chains of the ECO netlist against the traced table (chains 5 and 6 now 633 and 634 flops).
