@@ -284,7 +284,48 @@ Named checks
 
 The two same-cycle checks need a write that reaches the ``clk`` side in a known cycle. At 690 ps and 2 ns both clocks return to the same phase every 200 ``clk`` cycles (138 ns). Each trial therefore waits 40 idle cycles so that the crossing starts from rest, starts its lookups 16 cycles before such a cycle and issues the write in it. The write then lands in the same cycle of every trial, and slot k below is the k-th cycle after the lookups start. A clock period with no common phase within 4,000 cycles fails the check.
 
-A first trial presents a lookup with two uncorrectable half words in every slot from 0 to 47 and writes the counter. The counts that are left show which slot's count met the write (slot 16 on both pipes). ``set_in_counter_write`` then puts one uncorrectable half word into each of slots 13 to 19 in turn, with the same write. The flag must be set after every trial, and the counter must read 0 up to that slot and 1 after it, so the count that met the write was dropped by the counter and still set the flag. ``set_with_clear`` repeats the sweep over slots 14 to 24 with a write of 1 to the flag instead. The flag must read 0 up to one slot and 1 from the next on. The RTL keeps the counts from slot 19 on, on both pipes, so its clear acts three slots later in the flag's path than the counter write does in the counter's. Which slot's count meets the clear inside the flag register can't be seen at the ports. This check therefore shows that the clear acts in one fixed cycle and that later counts set the flag again, but not that a set in the clear's own cycle wins over it.
+A first trial presents a lookup with two uncorrectable half words in every slot from 0 to 47 and writes the counter. The counts that are left show which slot's count met the write (slot 16 on both pipes). ``set_in_counter_write`` then puts one uncorrectable half word into each of slots 13 to 19 in turn, with the same write. The flag must be set after every trial, and the counter must read 0 up to that slot and 1 after it, so the count that met the write was dropped by the counter and still set the flag. ``set_with_clear`` repeats the sweep over slots 14 to 24 with a write of 1 to the flag instead. The flag must read 0 up to one slot and 1 from the next on. The RTL keeps the counts from slot 19 on, on both pipes, so its clear acts three slots later in the flag's path than the counter write does in the counter's. Which slot's count meets the clear inside the flag register can't be seen at the ports. This check therefore shows that the clear acts in one fixed cycle and that later counts set the flag again, but not that a set in the clear's own cycle wins over it. The unit run of the flag register (below) checks that rule.
+
+Hold-off after a handshake
+--------------------------
+
+The interface holds accesses to ``clk``-domain registers for four ``clk`` cycles after a handshake G. The patched window run ends with a named check, ``hold_after_handshake``, that shows this at the ports. An empty commit runs only until G+3, inside the held cycles, so a COMMIT read that would be performed in G+2 or G+3 must wait until the commit has ended and then read 0.
+
+Each trial stages its entries, writes COMMIT with both readies low and waits for the common phase of the two clocks. It then issues a COMMIT read in that phase, so the read reaches the ``clk`` side in the same cycle of every trial, and raises both readies so that G falls a chosen number of cycles from the issue. The read's cycle is found first with 8-entry commits, which run until G+9, far from the held cycles. With G moved from 3 cycles before the issue to 8 after it, the read must return 0 up to one offset and 1 from the next on, and that offset plus 9 gives the cycle in which the read is performed (11 cycles after the issue in the sign-off run, and 9 to 11 at the other ``hclk`` phases that ``+seed`` sets). Two empty commits then place that cycle at G+2 and G+3, and the read must return 0. A third places it at G-1, where the commit still waits for its handshake, and the read must return 1. The check adds about 5,500 cycles to the window run, which now takes 21,650.
+
+Flag register on its own
+------------------------
+
+tests/uncorrectable_flags_tb.sv (added by the patch) drives one pipe's ``tsu_result_stage`` through its own ports, without the rest of the design. A flag's set input is the uncorrectable bit of its table in the S7 result registers, and its clear input comes from the register block. The testbench presents hot reads and cold reads at S5, through the cold crossbar with the other three banks carrying reads of their own. Each read is a pair of codewords from the bench's encoder with no flip, one flip or a double flip in the low, the high or both half words. With ECC enabled and the table live, a double flip sets the flag's input three cycles after the read enters S5, and the testbench drives the clear input in exactly that cycle where a case needs it. The result stage's uncorrectable count output, two cycles later, confirms that every set arrives in the cycle that the testbench expects.
+
+A reference written from the flag rules is checked at every edge for each of the five flags: a set wins over a clear in its own cycle, only a clear or a reset takes a flag down, and each flag follows its own inputs alone. Each edge is judged from the flag as it stood before it, so a wrong edge fails only the check of its own case. The directed part sets, holds and clears every flag, sets and clears each flag in one cycle from 0 and from 1, alone and all five together, puts every case into one cycle, clears between two sets and through eight cycles of sets, resets with sets in flight and in the cycle of a set, and runs with ECC disabled and with two tables not live. Then 20,000 cycles of random reads follow, with a clear of each flag in 12% of the cycles, of all five in 2%, and a reset every 3,333 cycles. A check that meets its case in fewer than 50 cycles fails, and so does ``set_wins`` when it has not met at least 20 flags that were set and 20 that were clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Edges judged
+     - Cycles met
+   * - ``set``
+     - a set with no clear, so the flag must be 1
+     - 19,103
+   * - ``set_wins``
+     - a set and a clear of the same flag in one cycle, so the flag must be 1
+     - 2,931 (1,971 with the flag set before, 960 with it clear)
+   * - ``clear``
+     - a clear with no set, so the flag must be 0
+     - 10,736
+   * - ``hold``
+     - neither, so the flag must keep its value whatever the other flags do
+     - 72,735
+   * - ``reset``
+     - a reset, so the flag must be 0 whatever its set and clear
+     - 130
+   * - ``count``
+     - the uncorrectable count output against the double-flipped half words of live tables
+     - 21,127
+
+The run takes 21,128 cycles. These are the counts of ``make eco2-flags-sim``, and every check passed. Note that the unit run leaves out the register block and the crossing, which the bench's ``w1c`` and ``set_with_clear`` checks cover at the ports.
 
 Runs outside the sign-off
 -------------------------
@@ -309,13 +350,19 @@ These runs use the team's four-state simulator (see tools/README.rst). Each took
    * - ``make eco2-counter-sim-bad``
      - the same without the deposit
      - the run fails, with ``counter 0x064 reads 0, expected 4294967294`` and ``FAIL check set_saturated``
+   * - ``make eco2-flags-sim``
+     - tests/uncorrectable_flags_tb.sv on the patched result stage
+     - all six checks and the run pass
+   * - ``make eco2-flags-sim-bad``
+     - the same on a copy of the result stage, made by the target in build/eco2_sim/clear_wins, in which a clear wins over a set in the same cycle
+     - the run fails with ``FAIL check set_wins`` (2,931 errors), and the other five checks pass
 
 The patched bench with ``+base_design`` also fails on the patched RTL, because both offsets answer OKAY after a data phase of six cycles.
 
 Sign-off figures
 ----------------
 
-``signoff run signoff/tsu_eco2.toml --only lock,design,bench,coverage,mutants -j 4`` passed all five checks, with its logs in build/signoff/eco2_function. It took 4 min 50 s (bench 169 s, coverage 240 s and mutants 287 s, side by side).
+``signoff run signoff/tsu_eco2.toml --only lock,design,bench,coverage,mutants -j 4`` passed all five checks on the bench with the hold-off check, with its logs in build/signoff/eco2_function2. It took 5 min 4 s (bench 187 s, coverage 252 s and mutants 302 s, side by side). The run before that check (build/signoff/eco2_function) gave the same coverage and mutant figures, with all twelve runs in 12.9 s.
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +383,17 @@ Sign-off figures
      - 20 of 20 (one more proved equivalent, one set aside by rule)
      - 14 of 20
    * - clk cycles of ``+test=model_cases,uncorrectable_tables``
-     - 36,203, in 0.81 s
+     - 36,203, in 0.87 s
+     -
+   * - clk cycles of ``+test=window``
+     - 21,650, in 0.62 s
      -
    * - all twelve runs in Verilator
-     - 12.9 s
+     - 14.6 s
      - 40 s
 
-Before the ``hclk_reset`` check got its first-cycle accesses, the only lines not reached were the six of the AHB slave's path for a held access to STATUS, CONFIG or an unmapped address. A second draw of mutants (``--seed 2``, logs in build/signoff/eco2_mutants_seed2) caught 29 of 30 and 19 of 20. Its two survivors are in release 1.0 logic: the reset condition of the register block's commit answer, inverted, and the reset condition of the updater's control-token trail, stuck at reset. No run tells either of them from the design, so they stand as open work on the bench. The sign-off takes the first draw.
+Before the ``hclk_reset`` check got its first-cycle accesses, the only lines not reached were the six of the AHB slave's path for a held access to STATUS, CONFIG or an unmapped address. The sign-off takes the first draw of mutants.
+
+A second draw (``--seed 2``) caught 29 of 30 and 19 of 20 on the bench before the hold-off check, with its logs in build/signoff/eco2_mutants_seed2. Its two survivors are in release 1.0 logic. One holds the reset of the updater's control-token trail on, so the trail stays empty and accesses are held for one cycle after a handshake instead of four. ``hold_after_handshake`` was written for it, and it fails on that mutant with the reads in G+2 and G+3 returning 1. ``signoff run signoff/tsu_eco2.toml --only mutants --seed 2 -j 4`` on the current bench, with its logs in build/signoff/eco2_mutants_seed2b, caught 29 of 30 and 20 of 20, the token trail in the window run.
+
+The other survivor inverts the reset condition of the register block's commit answer, so the answer is cleared in every cycle outside reset. The answer keeps the commit report to the ``hclk`` side high until the COMMIT write's acknowledge has been released, and without it the report falls when the commit ends. The only change at the ports is how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has completed. We measured it with a scratch run that is not kept, on the RTL and on a copy with the mutant: both readies rise in the first cycle of ``commit_valid`` on an empty commit, and eight STATUS reads follow the COMMIT write back to back. The design keeps bit 3 set for the first four reads and the mutant for the first two (three when the readies rise two cycles later), at every ``hclk`` phase that ``+seed`` sets. With the readies six or ten cycles late the two gave the same reads (tried at the first phase only). The interface specification (Register map) only says that bit 3 is cleared a few ``hclk`` cycles after the commit ends, which both meet, so no check written from it can tell them apart. The mutant stays a survivor until the specification states how long bit 3 stays set after such a commit.
