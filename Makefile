@@ -31,7 +31,8 @@ test:
 
 test-function:
 	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad \
-		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad
+		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad \
+		eco2-flags-sim eco2-flags-sim-bad
 
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \

@@ -338,3 +338,70 @@ The released layout is the frozen design after the kit-update ECO, which the pla
      - 49,157
 
 The figures are those of sign-off runs r04 and r07. The ECO's views are built on the updated kit (the banned cells marked ``dont_use`` and the wire capacitance raised), and the chip should time the block with the same updated kit.
+
+Release 1.1
+===========
+
+Release 1.1 adds two ``clk``-domain registers that name the table behind an uncorrectable error, and takes them as a functional ECO on the released layout (``tsu_eco2``, the plan's section "Release 1.1: uncorrectable-table flags"). Ports, pins, pin order, the outline, the macros and the place of every cell that the ECO kept are those of ``tsu_eco``, as the sign-off's ``frozen`` check confirms, so the abstract and the placement, power and routing rules above hold unchanged. ``make views`` builds its views as ``build/views/tsu_eco2/tsu_eco2.*`` on the updated kit, with the same checks.
+
+Register map
+------------
+
+Both registers answer OKAY only in release 1.1. On the frozen design and the kit-update design an access to either offset ends with the two-cycle ERROR, like any unmapped address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x070
+     - P0_UNCORRECTABLE_TABLES
+     - RO, W1C
+     - t (0 to 3): hot table t returned an uncorrectable half word on pipe 0. 4: the cold table did. Reset 0.
+   * - 0x074
+     - P1_UNCORRECTABLE_TABLES
+     - RO, W1C
+     - The same for pipe 1.
+
+A flag is set by every uncorrectable half word that reaches the pipe's UNCORRECTABLE counter, also when the counter is saturated or written in the same cycle. It is cleared only by a write of 1 and by a ``clk``-domain reset, and a write to a counter leaves it. Firmware that sees an UNCORRECTABLE counter move reads the pipe's flag register, reloads the tables it names, and then writes the value it read back to clear those flags.
+
+Scan chains
+-----------
+
+The ten flag registers are LVT scan flops on ungated ``clk`` leaves. The ECO stitched pipe 0's five into chain 5 and pipe 1's five into chain 6, so those two chains changed length and polarity. The table below is traced from the ECO netlist by tests/scan_chains.py, and ``make eco2-scan-sim`` passes every chain. The chains hold all 9,537 flops, and the longest now takes 634 shifts, 6.34 us a pattern at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverting
+   * - 0, 1, 3, 4, 7, 9, 10, 12, 13
+     - ``clk``
+     - 629 each
+     - yes
+   * - 2, 8, 11, 14
+     - ``clk``
+     - 628 each
+     - no
+   * - 5
+     - ``clk``
+     - 633
+     - yes
+   * - 6
+     - ``clk``
+     - 634
+     - no
+   * - 15
+     - ``hclk``
+     - 97
+     - yes
+
+No spare cells
+--------------
+
+The layout holds no spare cells, so release 1.1 added cells in every layer: 181 cells and 10 flops from the patch and 19 buffers from repair, with 62 cells of the replaced cones removed and 2 resized. A change after tape-out of a chip that carries this block would therefore need new base layers, not a metal-only mask set.
