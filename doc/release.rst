@@ -1,11 +1,161 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of the table sharing unit is the design of commit 700c126. It is release 1.0's kit-update layout (``tsu_eco``) with two registers added by a functional ECO: P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind each pipe's uncorrectable errors (doc/interface.rst). The released RTL, testbench and model stay as they were in release 1.0. The change is the patch set in eco/, which make applies to a copy, and the ECO is described in the plan's section "Release 1.1: uncorrectable-table flags". The design handed over is ``tsu_eco2``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, testbench and model patches, and the patched design's description
+     - eco/rtl.patch, eco/bench.patch, eco/model.patch, eco/design.json
+   * - Derivation of the netlist change from the two syntheses
+     - flow/eco2_patch.py
+   * - ECO stage, frozen exceptions and make rules
+     - flow/eco2.tcl, flow/eco2_frozen.py, flow/eco2.mk
+   * - Sign-off configuration and its frozen exceptions, with the locked limits of the frozen design
+     - signoff/tsu_eco2.toml, signoff/tsu_eco2_frozen.toml, signoff/tsu_eco2.limits.toml
+   * - Simulator and equivalence runs of release 1.1
+     - tools/eco2_sim.mk, tools/eco2_equivalence.mk
+   * - Whole-die count of router DRC markers
+     - flow/drc.mk, flow/drc_count.tcl
+
+``make views`` builds the views of ``tsu_eco2`` into build/views/tsu_eco2/ on the updated kit, with the same checks as for the other two designs. The layout is build/tsu_eco2/final/tsu.odb and tsu.gds.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 700c126 (run r08) rebuilt all three levels from the RTL, the patch set and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. All three levels end SIGNOFF PASS, and every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsu_eco``
+     - ``tsu_eco2``
+   * - setup WNS, func at SS
+     - +64.7 ps
+     - +45.1 ps
+   * - hold WNS at FF
+     - +7.2 ps
+     - +7.4 ps
+   * - static IR drop, VDD and VSS
+     - 2.26%, 2.12%
+     - 2.26%, 2.12%
+   * - workload power
+     - 223.27 mW
+     - 223.27 mW
+   * - placed instances
+     - 49,157
+     - 49,295
+   * - cells added, removed and resized against ``tsu_eco``
+     - \-
+     - 200, 62, 2
+   * - standard cells retained
+     - \-
+     - 99.87% (49,069 of 49,131)
+   * - banned instances
+     - 0
+     - 0
+   * - latency, throughput
+     - 7, 7 and 7 cycles; 4,500
+     - 7, 7 and 7 cycles; 4,500
+
+The ECO netlist is proved equal to the patched RTL by the project's equivalence check, which finds it different from the released RTL (at ``ahb_hresp``). The sign-off's ``equiv`` check proves it equal to the patched RTL's own synthesis, and its ``frozen`` check finds ports, pins, pin order, outline, placement and clock tree unchanged from ``tsu_eco`` but for the 62 removed cells and 10 added flops that signoff/tsu_eco2_frozen.toml names.
+
+What the sign-off proves and samples
+------------------------------------
+
+On every level the sign-off's ``rtl`` check leaves 132 register next states to 64 random runs of 20,000 cycles: twelve bits of ``push_codeword`` in ``u_control.u_updater`` and the parity and syndrome bits 0 to 4 of the 20 decoders. The project's own equivalence check proves what those registers drive, at every output and SRAM pin, but not their next states one by one. Its ``drc`` check runs the flow's deck on 84 of the die's 416 windows and leaves the markers of 13 stock rules unjudged (51,508 on ``tsu_eco2``). The router's own check finds 0 markers over the whole die of every level. The README's section "What the sign-off proves and samples" gives the figures of every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stock rule, not judged
+     - ``tsu``
+     - ``tsu_eco``
+     - ``tsu_eco2``
+   * - V5.M6.AUX.2, V5 as wide as M6 across it
+     - 9,894
+     - 9,688
+     - 9,885
+   * - V4.M5.AUX.2, V4 as wide as M5 across it
+     - 9,720
+     - 9,668
+     - 9,668
+   * - V7.M8.AUX.2, V7 as wide as M8 across it
+     - 9,223
+     - 9,223
+     - 9,223
+   * - V6.M7.AUX.2, V6 as wide as M7 across it
+     - 7,309
+     - 7,365
+     - 7,365
+   * - M1.S.2, M1 spacing
+     - 4,748
+     - 4,732
+     - 4,732
+   * - LIG.S.4-5, LIG edge spacing
+     - 4,274
+     - 4,252
+     - 4,252
+   * - V2.M3.AUX.2, V2 as wide as M3 across it
+     - 3,873
+     - 3,873
+     - 3,873
+   * - M4.S.5, M4 parallel run
+     - 1,376
+     - 1,342
+     - 1,346
+   * - V0.S.1, V0 spacing
+     - 613
+     - 604
+     - 604
+   * - M5.S.5, M5 parallel run
+     - 490
+     - 472
+     - 492
+   * - GATE.S.1, gate pitch
+     - 44
+     - 44
+     - 44
+   * - M4.S.3 and M4.S.4, M4 tip to tip
+     - 24
+     - 24
+     - 24
+   * - total in the 84 windows
+     - 51,588
+     - 51,287
+     - 51,508
+
+Known to be open
+----------------
+
+Release 1.0's open items below still stand, and release 1.1 adds these:
+
+* The 132 register next states above have no register-by-register proof against the RTL, on any level.
+* The project's equivalence check gave no answer (exit 2 after 516 s) on a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone, where it should have found a difference. Its proofs of the real netlists end with checked certificates and stand, but a real fault in a decoder cone might get no answer rather than a difference.
+* A second mutant draw (``--seed 2``) leaves one survivor in release 1.0 logic: the reset condition of ``commit_answer`` inverted. It shortens how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has crossed back (two reads in place of four), which doc/interface.rst allows ("a few ``hclk`` cycles"), so no check written from the specification can kill it.
+* The bench cannot align a W1C write with an uncorrectable event in one exact cycle of the flag register. The rule that a set wins over a clear is checked by the unit run of the flag logic (``make eco2-flags-sim``) on the patched RTL, by the equivalence proof of the ECO netlist, and at the ports only as far as a clear acting in one fixed cycle.
+* The flag paths cross the block in one cycle. They were repaired to a setup margin of 40 ps and keep +45.1 ps at SS, less than release 1.0's +64.7 ps, and the new worst path is the flag read into the response register.
+* Scan chain 6 is now the longest, at 634 flops, and chains 5 and 6 changed polarity (doc/integration.rst gives the new table).
+* The layout has no spare cells, so any change after tape-out needs base layers.
+
 Release 1.0
 ===========
 
 Release 1.0 of the table sharing unit is the design of commit 83502af: the frozen RTL of commit 76f4b09 with four hot tables, laid out flat at 1.45 GHz, and the kit-update ECO of that layout, which is the design handed over. Commits after 83502af change no input of either layout or of their sign-off, only documents, pictures, run records, the ECO's route report and the order of CI.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +180,7 @@ Contents
 The hand-off views (GDS, LEF abstract, Liberty model at SS, TT and FF, netlists, SPEF and SDC) are built by ``make views`` for the ECO and for the frozen design, and are not committed. The frozen GDS is build/tsu/final/tsu.gds, the ECO's database and GDS are build/tsu_eco/final/tsu.odb and tsu.gds, and ``make eco-signoff-checks`` prints the banned-instance count and the retention figure.
 
 Sign-off
-========
+--------
 
 ``make signoff`` in a clean clone of commit 83502af (run r07) rebuilt both levels from the RTL and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. Both levels end SIGNOFF PASS, and every own check passes. ``signoff run --release`` then passed on both configurations in the same clone, with nothing open, and ``make views`` built and checked the views of both designs there. The main figures:
 
@@ -60,7 +210,7 @@ Sign-off
      - 49,157
 
 Known to be open
-================
+----------------
 
 Nothing is listed in signoff/pending. These are known and left as they are:
 

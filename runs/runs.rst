@@ -79,3 +79,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0, 0
      - 250.1 x 156.3, 64.9%
      - r07_release_signoff.rst
+   * - r08
+     - release 1.1: functional ECO and sign-off of all three levels from a clean clone (sign-off figures; frozen, kit-update ECO, functional ECO)
+     - +72.0, +64.7, +45.1
+     - 0, 0, 0
+     - +7.0, +7.2, +7.4 (FF)
+     - 0, 0, 0
+     - 0, 0, 0
+     - 250.1 x 156.3, 64.9%
+     - r08_functional_eco.rst

@@ -35,3 +35,21 @@ tsu_eco,setup_slack_ns,0.064689
 tsu_eco,synth_cells,28614
 tsu_eco,timed_endpoints,47258
 tsu_eco,wire_length_um,500414
+tsu_eco2,bench_cycles,18365
+tsu_eco2,bench_latency_cold_local_cycles,7
+tsu_eco2,bench_latency_cold_remote_cycles,7
+tsu_eco2,bench_latency_hot_cycles,7
+tsu_eco2,bench_pipe_results_per_kcycle,4500
+tsu_eco2,cell_area_um2,6407.55
+tsu_eco2,core_area_um2,37365.3
+tsu_eco2,die_area_um2,39102.5
+tsu_eco2,excepted_endpoints,316
+tsu_eco2,exceptions,14
+tsu_eco2,hold_slack_ns,0.007364
+tsu_eco2,max_delays_ns,0.69
+tsu_eco2,period_ns,0.69
+tsu_eco2,power_mw,223.274
+tsu_eco2,setup_slack_ns,0.045101
+tsu_eco2,synth_cells,28429
+tsu_eco2,timed_endpoints,47298
+tsu_eco2,wire_length_um,506619
