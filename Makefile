@@ -38,7 +38,7 @@ test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
 		kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
 		eco2 eco2-gate eco2-early eco2-equivalence eco2-frozen-check eco2-frozen-check-bad eco2-checks \
-		eco2-scan-sim drc-count drc-count-bad pictures-bad views views-check-bad
+		eco2-scan-sim register-proof register-proof-bad drc-count drc-count-bad pictures-bad views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:

@@ -49,3 +49,32 @@ route-gate: route-report
 route-gate-bad:
 	@mkdir -p $(CHECKS_OUT)
 	$(call check_must_fail,checks/route_gate.py tests/cases/route_report_bad.txt /dev/null,router DRC markers 3; flow setup at SS -5 ps)
+
+# Every register's next state, output and SRAM input pin of each level's
+# routed netlist, proved against its RTL with the registers paired by name.
+# The equivalence check proves outputs and SRAM pins with registers free, and
+# the sign-off's rtl check leaves 132 next states to random cycles.
+.PHONY: register-proof register-proof-bad
+REGISTER_PROOF_OUT := $(CHECKS_OUT)/register_proof
+REGISTER_PROOF = python3 checks/register_proof.py --out $(REGISTER_PROOF_OUT)
+
+register-proof: finish eco eco2
+	@mkdir -p $(REGISTER_PROOF_OUT)
+	@set -o pipefail; { \
+		status=0; \
+		$(REGISTER_PROOF)/tsu --file-list $(TSU_FILE_LIST) --netlist $(TSU_BUILD)/final/$(TSU_TOP).v \
+			--liberty-dir $(FLOW_KIT)/lib/NLDM || status=1; \
+		$(REGISTER_PROOF)/tsu_eco --file-list $(TSU_FILE_LIST) --netlist $(TSU_ECO_BUILD)/final/$(TSU_TOP).v \
+			--liberty-dir $(KIT_BUILD)/lib || status=1; \
+		$(REGISTER_PROOF)/tsu_eco2 --file-list $(ECO2_SRC)/rtl/files.f --netlist $(TSU_ECO2_BUILD)/final/$(TSU_TOP).v \
+			--liberty-dir $(KIT_BUILD)/lib || status=1; \
+		exit $$status; \
+	} 2>&1 | tee $(REGISTER_PROOF_OUT)/register_proof.txt
+
+# Two inputs of one AO32 swapped in a decoder's syndrome cone, the kind of
+# fault that the equivalence check left undecided
+register-proof-bad: finish
+	@mkdir -p $(CHECKS_OUT)
+	python3 tests/swap_pins.py --instance _33782_ $(TSU_BUILD)/final/$(TSU_TOP).v $(CHECKS_OUT)/register_proof_bad.v
+	$(call check_must_fail,checks/register_proof.py --out $(REGISTER_PROOF_OUT)/bad --file-list $(TSU_FILE_LIST) \
+		--netlist $(CHECKS_OUT)/register_proof_bad.v --liberty-dir $(FLOW_KIT)/lib/NLDM,u_decoder.syndrome)
