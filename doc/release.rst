@@ -74,7 +74,7 @@ The ECO netlist is proved equal to the patched RTL by the project's equivalence 
 What the sign-off proves and samples
 ------------------------------------
 
-On every level the sign-off's ``rtl`` check leaves 132 register next states to 64 random runs of 20,000 cycles: twelve bits of ``push_codeword`` in ``u_control.u_updater`` and the parity and syndrome bits 0 to 4 of the 20 decoders. The project's own equivalence check proves what those registers drive, at every output and SRAM pin, but not their next states one by one. Its ``drc`` check runs the flow's deck on 84 of the die's 416 windows and leaves the markers of 13 stock rules unjudged (51,508 on ``tsu_eco2``). The router's own check finds 0 markers over the whole die of every level. The README's section "What the sign-off proves and samples" gives the figures of every level.
+On every level the sign-off's ``rtl`` check leaves 132 register next states to 64 random runs of 20,000 cycles: twelve bits of ``push_codeword`` in ``u_control.u_updater`` and the parity and syndrome bits 0 to 4 of the 20 decoders. The project's own equivalence check proves what those registers drive, at every output and SRAM pin, but not their next states one by one. ``make register-proof``, added after the release commit, proves every register's next state of all three routed netlists against their RTL, these 132 included (run r09). It reads the released netlists and changes none. Its ``drc`` check runs the flow's deck on 84 of the die's 416 windows and leaves the markers of 13 stock rules unjudged (51,508 on ``tsu_eco2``). The router's own check finds 0 markers over the whole die of every level. The README's section "What the sign-off proves and samples" gives the figures of every level.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +141,7 @@ Known to be open
 
 Release 1.0's open items below still stand, and release 1.1 adds these:
 
-* The 132 register next states above have no register-by-register proof against the RTL, on any level.
-* The project's equivalence check gave no answer (exit 2 after 516 s) on a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone, where it should have found a difference. Its proofs of the real netlists end with checked certificates and stand, but a real fault in a decoder cone might get no answer rather than a difference.
+* The project's equivalence check gave no answer (exit 2 after 516 s) on a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone, where it should have found a difference. Its proofs of the real netlists end with checked certificates and stand, but a real fault in a decoder cone might get no answer rather than a difference. The register proof finds such a fault (its bad case swaps two pins in a decoder's syndrome cone).
 * A second mutant draw (``--seed 2``) leaves one survivor in release 1.0 logic: the reset condition of ``commit_answer`` inverted. It shortens how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has crossed back (two reads in place of four), which doc/interface.rst allows ("a few ``hclk`` cycles"), so no check written from the specification can kill it.
 * The bench cannot align a W1C write with an uncorrectable event in one exact cycle of the flag register. The rule that a set wins over a clear is checked by the unit run of the flag logic (``make eco2-flags-sim``) on the patched RTL, by the equivalence proof of the ECO netlist, and at the ports only as far as a clear acting in one fixed cycle.
 * The flag paths cross the block in one cycle. They were repaired to a setup margin of 40 ps and keep +45.1 ps at SS, less than release 1.0's +64.7 ps, and the new worst path is the flag read into the response register.

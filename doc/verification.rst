@@ -397,3 +397,10 @@ Before the ``hclk_reset`` check got its first-cycle accesses, the only lines not
 A second draw (``--seed 2``) caught 29 of 30 and 19 of 20 on the bench before the hold-off check, with its logs in build/signoff/eco2_mutants_seed2. Its two survivors are in release 1.0 logic. One holds the reset of the updater's control-token trail on, so the trail stays empty and accesses are held for one cycle after a handshake instead of four. ``hold_after_handshake`` was written for it, and it fails on that mutant with the reads in G+2 and G+3 returning 1. ``signoff run signoff/tsu_eco2.toml --only mutants --seed 2 -j 4`` on the current bench, with its logs in build/signoff/eco2_mutants_seed2b, caught 29 of 30 and 20 of 20, the token trail in the window run.
 
 The other survivor inverts the reset condition of the register block's commit answer, so the answer is cleared in every cycle outside reset. The answer keeps the commit report to the ``hclk`` side high until the COMMIT write's acknowledge has been released, and without it the report falls when the commit ends. The only change at the ports is how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has completed. We measured it with a scratch run that is not kept, on the RTL and on a copy with the mutant: both readies rise in the first cycle of ``commit_valid`` on an empty commit, and eight STATUS reads follow the COMMIT write back to back. The design keeps bit 3 set for the first four reads and the mutant for the first two (three when the readies rise two cycles later), at every ``hclk`` phase that ``+seed`` sets. With the readies six or ten cycles late the two gave the same reads (tried at the first phase only). The interface specification (Register map) only says that bit 3 is cleared a few ``hclk`` cycles after the commit ends, which both meet, so no check written from it can tell them apart. The mutant stays a survivor until the specification states how long bit 3 stays set after such a commit.
+
+Register-by-register proof
+==========================
+
+``make register-proof`` proves each level's routed netlist against its RTL with every register paired by name: ``tsu`` and ``tsu_eco`` against rtl/, and ``tsu_eco2`` against the patched copy. Both designs are read flat by Yosys and every register is cut, so each next state, output and SRAM input pin is a combinational compare point. ABC sweeps the miter and builds a BDD of every point left. A point passes only where the difference is the constant 0, and the check fails if a register, output or pin has no partner, or if a cell or register type is one that the script does not model. ``scan_en`` is held at 0.
+
+The check covers the 132 next states that the sign-off's ``rtl`` check leaves to random cycles (check bits of ``push_codeword`` and the decoders' parity and syndrome bits 0 to 4). Their XOR trees are grouped differently in the netlist and in the RTL, which is hard for a SAT solver and easy for BDDs. Each level takes about 35 s. ``make register-proof-bad`` swaps two inputs of an AO32 cell in a decoder's syndrome cone and requires the check to fail on that decoder's syndrome bits. Run r09 gives the figures.

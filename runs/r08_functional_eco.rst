@@ -96,7 +96,7 @@ Path groups of the plan, setup at SS in the ECO's sessions: S1 to S2 144.0 ps, S
 What the sign-off proves and samples
 ====================================
 
-The ``rtl`` check on every level leaves the same 132 register next states to 64 random runs of 20,000 cycles (no difference): twelve bits of ``push_codeword`` (0, 1, 2, 4, 8, 16, 32, 64, 65, 66, 68 and 96) and the parity and syndrome bits 0 to 4 of the 20 decoders. It proves 9,395 of 9,527 next states on ``tsu`` and ``tsu_eco`` and 9,405 of 9,537 on ``tsu_eco2``, with all 1,206 outputs, 1,948 SRAM inputs and every clock and reset. ``equiv`` proves each final netlist equal to its synthesis netlist in full. The project's equivalence check proves every routed netlist equal to its RTL at all outputs and SRAM pins, with registers free to differ, so it proves what the 132 drive and not their next states. The register-by-register proof stays open.
+The ``rtl`` check on every level leaves the same 132 register next states to 64 random runs of 20,000 cycles (no difference): twelve bits of ``push_codeword`` (0, 1, 2, 4, 8, 16, 32, 64, 65, 66, 68 and 96) and the parity and syndrome bits 0 to 4 of the 20 decoders. It proves 9,395 of 9,527 next states on ``tsu`` and ``tsu_eco`` and 9,405 of 9,537 on ``tsu_eco2``, with all 1,206 outputs, 1,948 SRAM inputs and every clock and reset. ``equiv`` proves each final netlist equal to its synthesis netlist in full. The project's equivalence check proves every routed netlist equal to its RTL at all outputs and SRAM pins, with registers free to differ, so it proves what the 132 drive and not their next states. The register-by-register proof was open after this run. Run r09 closed it with ``make register-proof`` on the same netlists.
 
 The ``drc`` check ran the flow's deck of 258 rules on 84 of the die's 416 windows of about 10 um on every level, found no marker in its judged rules, and left the markers of 13 stock rules unjudged: 51,588 on ``tsu``, 51,287 on ``tsu_eco`` and 51,508 on ``tsu_eco2``. ``make drc-count`` ran the router's check over the whole die of each final database and counted 0 markers on all three. LVS passed on all three.
 

@@ -88,3 +88,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0, 0, 0
      - 250.1 x 156.3, 64.9%
      - r08_functional_eco.rst
+   * - r09
+     - register-by-register proof of the three routed netlists of r08 against their RTL (no layout change)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r09_register_proof.rst

@@ -34,13 +34,13 @@ The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no te
 
 ## What the sign-off proves and samples
 
-The sign-off's `rtl` check compares each final netlist with the RTL register by register. It proves all 1,206 outputs, all 1,948 SRAM inputs, every register's clock and reset, and the next states of all registers but 132 (9,395 of 9,527 on `tsu` and `tsu_eco`, 9,405 of 9,537 on `tsu_eco2`). The 132 are twelve bits of `push_codeword` in `u_control.u_updater` (0, 1, 2, 4, 8, 16, 32, 64, 65, 66, 68 and 96) and the parity register and syndrome bits 0 to 4 of each of the 20 SEC-DED decoders. They rest on 64 random runs of 20,000 cycles with no difference, so the check calls 132 of its 31,735 compare points (31,765 on `tsu_eco2`) not a full proof. Its `equiv` check proves each final netlist equal to its synthesis netlist in full. The project's own equivalence check (`make equivalence`, `make eco-equivalence`, `make eco2-equivalence`) proves every routed netlist equal to its RTL at all outputs and SRAM input pins, with a checked certificate and no point left open. It lets the registers of the two designs differ, so for the 132 registers it proves what they drive, not their next states one by one, and it holds `scan_en` at 0 and looks for no glitch. The register-by-register proof of those 132 next states is open on every level.
+The sign-off's `rtl` check compares each final netlist with the RTL register by register. It proves all 1,206 outputs, all 1,948 SRAM inputs, every register's clock and reset, and the next states of all registers but 132 (9,395 of 9,527 on `tsu` and `tsu_eco`, 9,405 of 9,537 on `tsu_eco2`). The 132 are twelve bits of `push_codeword` in `u_control.u_updater` (0, 1, 2, 4, 8, 16, 32, 64, 65, 66, 68 and 96) and the parity register and syndrome bits 0 to 4 of each of the 20 SEC-DED decoders. They rest on 64 random runs of 20,000 cycles with no difference, so the check calls 132 of its 31,735 compare points (31,765 on `tsu_eco2`) not a full proof. Its `equiv` check proves each final netlist equal to its synthesis netlist in full. The project's own equivalence check (`make equivalence`, `make eco-equivalence`, `make eco2-equivalence`) proves every routed netlist equal to its RTL at all outputs and SRAM input pins, with a checked certificate and no point left open. It lets the registers of the two designs differ, so for the 132 registers it proves what they drive, not their next states one by one, and it holds `scan_en` at 0 and looks for no glitch. `make register-proof` closes that gap. It pairs every register of a level's routed netlist with its RTL register by name and proves every next state, output and SRAM input pin equal, the 132 included: 12,655 points on `tsu` and `tsu_eco`, 12,665 on `tsu_eco2`, about 35 s a level (run r09). It too holds `scan_en` at 0.
 
 ASAP7 has no sign-off DRC deck, so the sign-off's `drc` check runs the flow's KLayout deck of 258 rules on a sample of the die: 84 of its 416 windows of about 10 um, a fifth of the area, with the SRAMs taken as their LEF pins. It allows no marker in the rules that stock ASAP7 blocks keep clean, and found none. Thirteen rules that stock blocks break too are counted and not judged: the sampled windows hold 51,588 such markers on `tsu`, 51,287 on `tsu_eco` and 51,508 on `tsu_eco2`, mostly via widths against the metal above (V2 to V7) and M1 and LIG spacing. The other four fifths of the die are not checked by the deck. The router's own check, run afresh on each final database by `make drc-count`, finds 0 markers over the whole die of every level. LVS passes on every level. "DRC clean" in this project means clean by the router's rules over the whole die and by the deck's judged rules in the sampled windows.
 
 ## Release 1.1
 
-Release 1.1 is the content of commit 700c126, signed off by run r08. It adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind a pipe's uncorrectable errors, as a functional ECO on the released layout: the patched RTL is synthesized, its changed registers' cones are found by script and copied into the routed database of `tsu_eco`, and the cones they replace are removed. Ten flag flops and 190 other cells were added, 62 cells removed, and every other cell of `tsu_eco` stayed in place. The ECO netlist is proved equal to the patched RTL and different from the released RTL. [doc/plan.rst](doc/plan.rst) describes the ECO, and [doc/release.rst](doc/release.rst) what the release holds and what is open.
+Release 1.1 is the content of commit 700c126, signed off by run r08. It adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind a pipe's uncorrectable errors, as a functional ECO on the released layout: the patched RTL is synthesized, its changed registers' cones are found by script and copied into the routed database of `tsu_eco`, and the cones they replace are removed. Ten flag flops and 190 other cells were added, 62 cells removed, and every other cell of `tsu_eco` stayed in place. The ECO netlist is proved equal to the patched RTL and different from the released RTL. [doc/plan.rst](doc/plan.rst) describes the ECO, and [doc/release.rst](doc/release.rst) what the release holds and what is open. Commits after 700c126 change no input of any layout or of its sign-off. They add the records of runs r08 and r09, the figures of run r08 in runs/signoff.csv, documents, and the register proof.
 
 ## Release 1.0
 
@@ -61,7 +61,7 @@ Release 1.0 is the content of commit 83502af, signed off by run r07. The commits
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It checks the reference model and its vectors, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the full-size design from RTL through detailed routing and the GDS, and fails on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. It also holds the placed design to the floorplan and scan targets, runs the sign-off command's early checks on the placed DEF, proves the routed netlist equal to the RTL, and runs the four-state reset simulation, the counter saturation and the scan shift through every chain. It then builds and checks the updated kit, runs the ECO at full size through detailed routing with its route gate, the sign-off command's early checks on the ECO's placed database, the equivalence check of the ECO netlist and the ECO's own checks. For release 1.1 it applies the patch set, runs the model's self-test, the sign-off command's function checks and the extra simulator runs on the patched design, takes the functional ECO through detailed routing with its route gate and early checks, proves the ECO netlist equal to the patched RTL and different from the released RTL, checks the frozen exceptions against the ECO's log, runs the ECO checks and the scan shift through every chain, and counts the router's DRC markers over every level's whole die. Last it builds and checks the hand-off views. Each of the project's own checks is also run on a bad input, which it must fail. CI runs the RTL checks and the layout side by side. From a clean clone of commit 700c126 with an empty HOME it took 628 s (10.5 minutes) with run r08's sign-off beside it.
+The test command is `make test`, which CI runs through `.ci/run`. It checks the reference model and its vectors, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the full-size design from RTL through detailed routing and the GDS, and fails on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. It also holds the placed design to the floorplan and scan targets, runs the sign-off command's early checks on the placed DEF, proves the routed netlist equal to the RTL, and runs the four-state reset simulation, the counter saturation and the scan shift through every chain. It then builds and checks the updated kit, runs the ECO at full size through detailed routing with its route gate, the sign-off command's early checks on the ECO's placed database, the equivalence check of the ECO netlist and the ECO's own checks. For release 1.1 it applies the patch set, runs the model's self-test, the sign-off command's function checks and the extra simulator runs on the patched design, takes the functional ECO through detailed routing with its route gate and early checks, proves the ECO netlist equal to the patched RTL and different from the released RTL, checks the frozen exceptions against the ECO's log, runs the ECO checks and the scan shift through every chain, proves every register's next state of all three routed netlists against their RTL, and counts the router's DRC markers over every level's whole die. Last it builds and checks the hand-off views. Each of the project's own checks is also run on a bad input, which it must fail. CI runs the RTL checks and the layout side by side. From a clean clone of commit f5f2599 with an empty HOME it took 831 s (14 minutes) with a sign-off run beside it, and 628 s at commit 700c126, before the register proof was added, beside run r08's sign-off.
 
 | Target | What it does |
 |---|---|
@@ -72,6 +72,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It checks the 
 | `make eco2-sources`, `make eco2`, `make eco2-report` | release 1.1's patched copy in `build/tsu_eco2/src/`, its functional ECO in `build/tsu_eco2/`, and its figures |
 | `make eco2-equivalence`, `make eco2-scan-sim`, `make eco2-frozen-check` | the ECO netlist against the patched and the released RTL, the scan shift through every chain, and the frozen exceptions against the ECO's log |
 | `make drc-count` | the router's DRC markers over the whole die of every level |
+| `make register-proof` | every register's next state, output and SRAM input pin of each level's routed netlist, proved against its RTL |
 | `make checks`, `make eco-signoff-checks`, `make eco2-signoff-checks` | the project's checks of targets that the sign-off command does not measure, on each level |
 | `make views` | the hand-off views of all three designs, with their checks |
 | `make model` | both model checks of the commit protocol (outside CI, about two minutes) |
