@@ -33,7 +33,7 @@ Contents
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 700c126 (run r08) rebuilt all three levels from the RTL, the patch set and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. All three levels end SIGNOFF PASS, and every own check passes.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 700c126 (run r08) rebuilt all three levels from the RTL, the patch set and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. All three levels end SIGNOFF PASS, and every own check passes. ``signoff run --release`` then passed on all three configurations in the same clone, with nothing open and the ``record`` check within its bounds on each (``tsu`` 29 passed, ``tsu_eco`` and ``tsu_eco2`` 30 passed).
 
 .. list-table::
    :header-rows: 1

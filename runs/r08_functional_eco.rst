@@ -14,7 +14,7 @@ r08: release 1.1 functional ECO and three-level sign-off
   signoff: eco_checks exit 0
   signoff: eco2_checks exit 0
 
-With ``--record`` the ``record`` check writes the run's figures to runs/signoff.csv and compares none, so it reads not applicable. The run renewed runs/signoff.csv with the new ``tsu_eco2`` rows. The ``tsu`` and ``tsu_eco`` rows did not move, as their layouts and sign-off inputs are those of run r07.
+With ``--record`` the ``record`` check writes the run's figures to runs/signoff.csv and compares none, so it reads not applicable. The run renewed runs/signoff.csv with the new ``tsu_eco2`` rows. ``signoff run --release`` then ran on each configuration in the same clone, one at a time, and passed with ``record`` compared to that file: ``SIGNOFF PASS tsu_eco2: 30 passed``, ``SIGNOFF PASS tsu_eco: 30 passed`` and ``SIGNOFF PASS tsu: 29 passed``. The ``tsu`` and ``tsu_eco`` rows did not move, as their layouts and sign-off inputs are those of run r07.
 
 The functional ECO
 ==================

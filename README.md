@@ -8,7 +8,7 @@ The picture is the frozen design's final layout, drawn by `make floorplan-pictur
 
 ## Targets and results
 
-Release 1.1 is signed off. All three levels, the frozen design `tsu`, the kit-update ECO `tsu_eco` and release 1.1's functional ECO `tsu_eco2`, end SIGNOFF PASS in one `make signoff` run from a clean clone of commit 700c126 (run r08), and the project's own checks pass on each. Nothing stands in signoff/pending.
+Release 1.1 is signed off. All three levels, the frozen design `tsu`, the kit-update ECO `tsu_eco` and release 1.1's functional ECO `tsu_eco2`, end SIGNOFF PASS in one `make signoff` run from a clean clone of commit 700c126 (run r08), and the project's own checks pass on each. `signoff run --release` then passed on all three configurations in the same clone. Nothing stands in signoff/pending.
 
 | Target | Specification | Frozen design `tsu` | Kit-update ECO `tsu_eco` | Release 1.1 `tsu_eco2` |
 |---|---|---|---|---|
