@@ -40,7 +40,7 @@ ASAP7 has no sign-off DRC deck, so the sign-off's `drc` check runs the flow's KL
 
 ## Release 1.1
 
-Release 1.1 is the content of commit 700c126, signed off by run r08. It adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind a pipe's uncorrectable errors, as a functional ECO on the released layout: the patched RTL is synthesized, its changed registers' cones are found by script and copied into the routed database of `tsu_eco`, and the cones they replace are removed. Ten flag flops and 190 other cells were added, 62 cells removed, and every other cell of `tsu_eco` stayed in place. The ECO netlist is proved equal to the patched RTL and different from the released RTL. [doc/plan.rst](doc/plan.rst) describes the ECO, and [doc/release.rst](doc/release.rst) what the release holds and what is open. Commits after 700c126 change no input of any layout or of its sign-off. They add the records of runs r08 and r09, the figures of run r08 in runs/signoff.csv, documents, and the register proof.
+Release 1.1 is the content of commit 700c126, signed off by run r08. It adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind a pipe's uncorrectable errors, as a functional ECO on the released layout: the patched RTL is synthesized, its changed registers' cones are found by script and copied into the routed database of `tsu_eco`, and the cones they replace are removed. Ten flag flops and 190 other cells were added, 62 cells removed, and every other cell of `tsu_eco` stayed in place. The ECO netlist is proved equal to the patched RTL and different from the released RTL. [doc/plan.rst](doc/plan.rst) describes the ECO, and [doc/release.rst](doc/release.rst) what the release holds and what is open. Commits after 700c126 change no input of any layout and no sign-off configuration. They add the records of runs r08 and r09, the figures of run r08 in runs/signoff.csv (which the `record` check compares), documents, and the register proof.
 
 ## Release 1.0
 
