@@ -5,7 +5,7 @@ Releases
 Release 1.1
 ===========
 
-Release 1.1 of the table sharing unit is the design of commit 700c126. It is release 1.0's kit-update layout (``tsu_eco``) with two registers added by a functional ECO: P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind each pipe's uncorrectable errors (doc/interface.rst). The released RTL, testbench and model stay as they were in release 1.0. The change is the patch set in eco/, which make applies to a copy, and the ECO is described in the plan's section "Release 1.1: uncorrectable-table flags". The design handed over is ``tsu_eco2``.
+Release 1.1 of the table sharing unit is the design of commit 700c126. It is release 1.0's kit-update layout (``tsu_eco``) with two registers added by a functional ECO: P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), which name the tables behind each pipe's uncorrectable errors (doc/interface.rst). The released RTL, testbench and model stay as they were in release 1.0. The change is the patch set in eco/, which make applies to a copy, and the ECO is described in the plan's section "Release 1.1: uncorrectable-table flags". The design handed over is ``tsu_eco2``. Commits after 700c126 change no input of the three released layouts or of their sign-off configurations. Among them are the records of runs r08 and r09, run r08's figures in runs/signoff.csv (which the sign-off's ``record`` check compares), documents and the register proof.
 
 Contents
 --------
@@ -28,12 +28,12 @@ Contents
    * - Whole-die count of router DRC markers
      - flow/drc.mk, flow/drc_count.tcl
 
-``make views`` builds the views of ``tsu_eco2`` into build/views/tsu_eco2/ on the updated kit, with the same checks as for the other two designs. The layout is build/tsu_eco2/final/tsu.odb and tsu.gds.
+``make views`` builds the views of all three designs into build/views/tsu/, build/views/tsu_eco/ and build/views/tsu_eco2/ and checks them, the ECOs' on the updated kit. Those of ``tsu_eco2`` are the current hand-off. The views are not committed, because make rebuilds them exactly from the committed files and the three Liberty models alone are 11 MB of generated text. The layout is build/tsu_eco2/final/tsu.odb and tsu.gds.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 700c126 (run r08) rebuilt all three levels from the RTL, the patch set and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. All three levels end SIGNOFF PASS, and every own check passes. ``signoff run --release`` then passed on all three configurations in the same clone, with nothing open and the ``record`` check within its bounds on each (``tsu`` 29 passed, ``tsu_eco`` and ``tsu_eco2`` 30 passed).
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 700c126 (run r08) rebuilt all three levels from the RTL, the patch set and the installed kit, ran the sign-off command on each, and ran the project's own checks and simulations on each. All three levels end SIGNOFF PASS, and every own check passes. ``signoff run --release`` then passed on all three configurations in the same clone, with nothing open and the ``record`` check within its bounds on each (``tsu`` 29 passed, ``tsu_eco`` and ``tsu_eco2`` 30 passed). The figures come from each level's sign-off report and from ``make checks``, ``make eco-signoff-checks``, ``make eco2-signoff-checks`` and ``make drc-count`` in the same run. The flow, both ECOs and the sign-off repeat exactly at their pinned thread counts, so the figures of ``tsu`` and ``tsu_eco`` equal those of run r07.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +69,16 @@ Sign-off
      - 7, 7 and 7 cycles; 4,500
      - 7, 7 and 7 cycles; 4,500
 
-The ECO netlist is proved equal to the patched RTL by the project's equivalence check, which finds it different from the released RTL (at ``ahb_hresp``). The sign-off's ``equiv`` check proves it equal to the patched RTL's own synthesis, and its ``frozen`` check finds ports, pins, pin order, outline, placement and clock tree unchanged from ``tsu_eco`` but for the 62 removed cells and 10 added flops that signoff/tsu_eco2_frozen.toml names.
+The ECO added ten flag flops and 190 other cells and removed 62, and every other cell of ``tsu_eco`` stayed in place. The ECO netlist is proved equal to the patched RTL by the project's equivalence check, which finds it different from the released RTL (at ``ahb_hresp``). The sign-off's ``equiv`` check proves it equal to the patched RTL's own synthesis, and its ``frozen`` check finds ports, pins, pin order, outline, placement and clock tree unchanged from ``tsu_eco`` but for the 62 removed cells and 10 added flops that signoff/tsu_eco2_frozen.toml names.
 
 What the sign-off proves and samples
 ------------------------------------
 
-On every level the sign-off's ``rtl`` check leaves 132 register next states to 64 random runs of 20,000 cycles: twelve bits of ``push_codeword`` in ``u_control.u_updater`` and the parity and syndrome bits 0 to 4 of the 20 decoders. The project's own equivalence check proves what those registers drive, at every output and SRAM pin, but not their next states one by one. ``make register-proof``, added after the release commit, proves every register's next state of all three routed netlists against their RTL, these 132 included (run r09). It reads the released netlists and changes none. Its ``drc`` check runs the flow's deck on 84 of the die's 416 windows and leaves the markers of 13 stock rules unjudged (51,508 on ``tsu_eco2``). The router's own check finds 0 markers over the whole die of every level. The README's section "What the sign-off proves and samples" gives the figures of every level.
+On every level the sign-off's ``rtl`` check leaves 132 register next states to random cycles, and the project's equivalence check proves what those registers drive but not their next states. ``make register-proof``, added after the release commit, proves every register's next state of all three routed netlists against their RTL, these 132 included (run r09). It reads the released netlists and changes none. doc/verification.rst, section "Netlist proofs", gives what each proof covers and its figures.
+
+ASAP7 has no sign-off DRC deck, so the sign-off's ``drc`` check runs the flow's KLayout deck of 258 rules on a sample of the die: 84 of its 416 windows of about 10 um, a fifth of the area, with the SRAMs taken as their LEF pins. It allows no marker in the rules that stock ASAP7 blocks keep clean, and in run r08 it found none on any level. Thirteen rules that stock blocks break too are counted and not judged. Their markers in the sampled windows are listed below, mostly via widths against the metal above (V2 to V7) and M1 and LIG spacing. The other four fifths of the die are not checked by the deck.
+
+The router's own check, run afresh on each final database by ``make drc-count`` in run r08, finds 0 markers over the whole die of every level, and LVS passes on every level. "DRC clean" in this project therefore means clean by the router's rules over the whole die and by the deck's judged rules in the sampled windows.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +143,10 @@ On every level the sign-off's ``rtl`` check leaves 132 register next states to 6
 Known to be open
 ----------------
 
-Release 1.0's open items below still stand, and release 1.1 adds these:
+Release 1.0's open items below still stand, and these are open as well:
 
+* The sign-off's DRC deck judges 84 of the die's 416 windows, a fifth of the area, and counts the markers of 13 stock rules without judging them (see above). The other four fifths are checked by the router's rules only.
+* The project's equivalence check and the register proof both hold ``scan_en`` at 0, and the equivalence check looks for no glitch. Scan mode rests on the scan shift simulation through every chain.
 * The project's equivalence check gave no answer (exit 2 after 516 s) on a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone, where it should have found a difference. Its proofs of the real netlists end with checked certificates and stand, but a real fault in a decoder cone might get no answer rather than a difference. The register proof finds such a fault (its bad case swaps two pins in a decoder's syndrome cone).
 * A second mutant draw (``--seed 2``) leaves one survivor in release 1.0 logic: the reset condition of ``commit_answer`` inverted. It shortens how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has crossed back (two reads in place of four), which doc/interface.rst allows ("a few ``hclk`` cycles"), so no check written from the specification can kill it.
 * The bench cannot align a W1C write with an uncorrectable event in one exact cycle of the flag register. The rule that a set wins over a clear is checked by the unit run of the flag logic (``make eco2-flags-sim``) on the patched RTL, by the equivalence proof of the ECO netlist, and at the ports only as far as a clear acting in one fixed cycle.

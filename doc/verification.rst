@@ -398,9 +398,118 @@ A second draw (``--seed 2``) caught 29 of 30 and 19 of 20 on the bench before th
 
 The other survivor inverts the reset condition of the register block's commit answer, so the answer is cleared in every cycle outside reset. The answer keeps the commit report to the ``hclk`` side high until the COMMIT write's acknowledge has been released, and without it the report falls when the commit ends. The only change at the ports is how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has completed. We measured it with a scratch run that is not kept, on the RTL and on a copy with the mutant: both readies rise in the first cycle of ``commit_valid`` on an empty commit, and eight STATUS reads follow the COMMIT write back to back. The design keeps bit 3 set for the first four reads and the mutant for the first two (three when the readies rise two cycles later), at every ``hclk`` phase that ``+seed`` sets. With the readies six or ten cycles late the two gave the same reads (tried at the first phase only). The interface specification (Register map) only says that bit 3 is cleared a few ``hclk`` cycles after the commit ends, which both meet, so no check written from it can tell them apart. The mutant stays a survivor until the specification states how long bit 3 stays set after such a commit.
 
+Netlist proofs
+==============
+
+Four proofs compare the netlists of every level with their sources. The sign-off's figures below are those of run r08, and the register proof's those of run r09 on the same netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Compares
+     - Not proved
+   * - sign-off ``equiv``
+     - each final netlist with its own synthesis netlist, in full
+     - nothing
+   * - sign-off ``rtl``
+     - each final netlist with its RTL, register by register
+     - 132 next states, left to random cycles
+   * - the project's equivalence check
+     - each routed netlist with its RTL at the outputs and SRAM input pins, registers free to differ
+     - next states one by one, scan mode, glitches
+   * - ``make register-proof``
+     - each routed netlist with its RTL at every next state, output and SRAM input pin, registers paired by name
+     - scan mode
+
+Sign-off checks
+---------------
+
+The sign-off's ``rtl`` check pairs each register of the final netlist with its RTL register. It proves all 1,206 outputs, all 1,948 SRAM inputs, every register's clock and reset, and the next states of all registers but 132 (9,395 of 9,527 on ``tsu`` and ``tsu_eco``, 9,405 of 9,537 on ``tsu_eco2``). The 132 are twelve bits of ``push_codeword`` in ``u_control.u_updater`` (0, 1, 2, 4, 8, 16, 32, 64, 65, 66, 68 and 96) and the parity register and syndrome bits 0 to 4 of each of the 20 SEC-DED decoders. The check leaves them to 64 random runs of 20,000 cycles, which found no difference, so it counts 132 of its 31,735 compare points (31,765 on ``tsu_eco2``) as not fully proved. The ``equiv`` check proves each final netlist equal to its synthesis netlist in full.
+
+Equivalence check
+-----------------
+
+``make equivalence``, ``make eco-equivalence`` and ``make eco2-equivalence`` prove every routed netlist equal to its RTL at all outputs and SRAM input pins, with a checked certificate and no point left open. ``tsu_eco2`` is proved against the patched RTL, and the same check must find it different from the released RTL (it differs at ``ahb_hresp``). The check lets the registers of the two designs differ, so for the 132 registers above it proves what they drive but not their next states one by one. It holds ``scan_en`` at 0 and looks for no glitch. On a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone it gave no answer where it should have found a difference (doc/release.rst, "Known to be open"), so faults of that kind are left to the register proof.
+
 Register-by-register proof
-==========================
+--------------------------
 
 ``make register-proof`` proves each level's routed netlist against its RTL with every register paired by name: ``tsu`` and ``tsu_eco`` against rtl/, and ``tsu_eco2`` against the patched copy. Both designs are read flat by Yosys and every register is cut, so each next state, output and SRAM input pin is a combinational compare point. ABC sweeps the miter and builds a BDD of every point left. A point passes only where the difference is the constant 0, and the check fails if a register, output or pin has no partner, or if a cell or register type is one that the script does not model. ``scan_en`` is held at 0.
 
-The check covers the 132 next states that the sign-off's ``rtl`` check leaves to random cycles (check bits of ``push_codeword`` and the decoders' parity and syndrome bits 0 to 4). Their XOR trees are grouped differently in the netlist and in the RTL, which is hard for a SAT solver and easy for BDDs. Each level takes about 35 s. ``make register-proof-bad`` swaps two inputs of an AO32 cell in a decoder's syndrome cone and requires the check to fail on that decoder's syndrome bits. Run r09 gives the figures.
+The check covers the 132 next states that the sign-off's ``rtl`` check leaves to random cycles (check bits of ``push_codeword`` and the decoders' parity and syndrome bits 0 to 4). Their XOR trees are grouped differently in the netlist and in the RTL, which is hard for a SAT solver and easy for BDDs. ``make register-proof-bad`` swaps two inputs of an AO32 cell in a decoder's syndrome cone and requires the check to fail on that decoder's syndrome bits.
+
+The compare points are every register's next state, the 1,206 outputs and 1,922 SRAM input pins (the 1,948 that the sign-off counts, less the 26 clock pins). Run r09 proved all of them on every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Points proved
+     - Time
+   * - ``tsu``
+     - rtl/
+     - 12,655 (9,527 next states)
+     - 35 s
+   * - ``tsu_eco``
+     - rtl/
+     - 12,655 (9,527 next states)
+     - 35 s
+   * - ``tsu_eco2``
+     - patched copy
+     - 12,665 (9,537 next states)
+     - 33 s
+
+Scan mode is proved by neither this check nor the equivalence check, and rests on the scan shift simulation through every chain.
+
+Continuous integration
+======================
+
+CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` runs two lists of targets side by side, the RTL checks and the layout, each in the order below, and fails when any target fails. A target whose name ends in ``-bad`` runs a check on a bad input and passes only when that check fails for the expected reason.
+
+.. list-table:: RTL checks (``make test-function``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - Reference model self-test, and the vector files in tests/cases/ against their generator
+     - ``model-selftest``, ``vectors-check``
+   * - The sign-off command's lock, design, bench, coverage and mutant checks on the RTL
+     - ``function``
+   * - Four-state reset simulation, and counter saturation with its bad case
+     - ``reset-sim``, ``counter-sim``, ``counter-sim-bad``
+   * - Release 1.1: the patch set applied to a copy, the patched model's self-test and the sign-off command's function checks on the patched design
+     - ``eco2-model-selftest``, ``eco2-function``
+   * - Release 1.1: the extra simulator runs ("Runs outside the sign-off") with their bad cases
+     - ``eco2-bench-base``, ``eco2-bench-bad``, ``eco2-counter-sim``, ``eco2-counter-sim-bad``, ``eco2-flags-sim``, ``eco2-flags-sim-bad``
+
+.. list-table:: Layout (``make test-layout``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - Bad cases of the project's target checks and of the route gate
+     - ``checks-bad``, ``route-gate-bad``
+   * - The placed design held to the floorplan and scan targets
+     - ``flow-check``, ``flow-check-bad``
+   * - The sign-off command's early checks on the placed DEF
+     - ``early``
+   * - The full-size design from RTL through detailed routing and the GDS, and the route gate
+     - ``finish``, ``route-gate``
+   * - The routed netlist proved equal to the RTL, and the scan shift through every chain
+     - ``equivalence``, ``scan-sim``
+   * - The updated kit and the check that its capacitance and banned cells took
+     - ``kit``, ``kit-check``, ``kit-check-bad``
+   * - Kit-update ECO at full size through detailed routing with its route gate, the early checks on its placed database, the equivalence check of its netlist and its own checks
+     - ``eco``, ``eco-gate``, ``eco-early``, ``eco-equivalence``, ``eco-checks``, ``eco-checks-bad``
+   * - Release 1.1 functional ECO through detailed routing with its route gate and early checks, its netlist proved equal to the patched RTL and different from the released RTL, the frozen exceptions against the ECO's log, its own checks and the scan shift through every chain
+     - ``eco2``, ``eco2-gate``, ``eco2-early``, ``eco2-equivalence``, ``eco2-frozen-check``, ``eco2-frozen-check-bad``, ``eco2-checks``, ``eco2-scan-sim``
+   * - Every register's next state of all three routed netlists proved against their RTL
+     - ``register-proof``, ``register-proof-bad``
+   * - The router's DRC markers over the whole die of every level
+     - ``drc-count``, ``drc-count-bad``
+   * - Bad inputs of the pictures, then the hand-off views with their checks
+     - ``pictures-bad``, ``views``, ``views-check-bad``
+
+The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. ``reset-sim-bad``, ``scan-sim-bad`` and ``equivalence-bad`` are make targets of their own and are not part of CI. The README gives the time that CI takes.
