@@ -12,11 +12,14 @@ include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/grade.mk
+include tools/grade.mk
 DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2
 include flow/drc.mk
 include flow/pictures.mk
 include checks/checks.mk
 include checks/eco_checks.mk
+include checks/grade_checks.mk
 include flow/views.mk
 -include model/murphi/model.mk
 
