@@ -19,7 +19,7 @@ grade-footprint:
 # $(call footprint_must_fail,NAME,EAST_UM) moves one VSS shape of the
 # reference east and expects that move to be the only fault.
 define footprint_must_fail
-	python3 tests/footprint_move_pin.py $(GRADE_REFERENCE_DEF) $(GRADE_CHECKS_OUT)/$(1).def --east-um $(2)
+	python3 grade/tests/footprint_move_pin.py $(GRADE_REFERENCE_DEF) $(GRADE_CHECKS_OUT)/$(1).def --east-um $(2)
 	@if python3 checks/footprint.py $(GRADE_REFERENCE_DEF) $(GRADE_CHECKS_OUT)/$(1).def \
 		> $(GRADE_CHECKS_OUT)/$(1).txt 2>&1; then \
 		cat $(GRADE_CHECKS_OUT)/$(1).txt; echo "grade-footprint-bad: $(1) passed"; exit 1; fi

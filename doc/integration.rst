@@ -289,6 +289,8 @@ When accesses follow each other, the next request waits until the acknowledge of
 
 In the routed block d is 294.1 ps at SS (151.7 ps for the request and 142.4 ps for the acknowledge, clock to output, wire and setup, from ``make views``; 290.4 ps in the frozen design). The latencies of the two clock trees nearly cancel between the two paths, so d needs no clock arrival. At 690 ps and 2 ns an access alone takes 4 + floor(3,744 / 2,000) = 5 wait states (the fewest, with 4 T in place of 5 T, is also 5), and back to back at most 5 + 1 + 1 = 7, of the 8 that the specification allows. The testbench sees the same: 5 one at a time and 6 or 7 back to back ("Verification", section "Runs").
 
+With ``clk`` at 625 ps, in the 1.6 GHz grade ``tsu_1600``, an access alone takes 4 + floor(3,419 / 2,000) = 5 wait states (the fewest is also 5), and back to back at most 5 + 1 + floor(2,169 / 2,000) = 7. The fewest back to back, with 4 T and 2 T in place of 5 T and 3 T, is 5 + 1 + 0 = 6. These counts hold for any d under 750 ps, so they do not depend on the d of the 1.45 GHz layout. ``make grade-ahb-sim`` checks them on the grade's RTL (grade/tests/ahb_wait_625_tb.sv) with ``clk`` at exactly 625 ps, in half periods of 312 and 313 ps, and ``hclk`` moved across 60 ``clk`` phases about 10 ps apart. It saw 5 wait states in all 288 accesses alone and 6 in all 336 back-to-back accesses. The simulation has no wire delay (d = 0), and the seventh wait state needs d of 125 ps or more, so it does not occur there. An access presented in the first cycle after ``hresetn`` rises took 13 in all 12 cases, because its request waits for the reset synchronizer and seven cycles of low acknowledge, nine edges in place of one.
+
 A slower ``clk`` lengthens the wait. With ``hclk`` at 2 ns, the bound of 8 holds while 5 T + d stays under 6 ns and 3 T + d under 4 ns, which is up to T = 1.14 ns (876 MHz). Some examples, with the SS value of d:
 
 .. list-table::
@@ -298,6 +300,9 @@ A slower ``clk`` lengthens the wait. With ``hclk`` at 2 ns, the bound of 8 holds
    * - ``clk``
      - One access alone, at most
      - Back to back, at most
+   * - 625 ps (1.6 GHz grade)
+     - 5
+     - 7
    * - 690 ps (1.45 GHz)
      - 5
      - 7
