@@ -204,7 +204,7 @@ A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is 
 AHB-Lite port
 =============
 
-The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
+The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. With ``clk`` at 690 ps, and at 625 ps in the 1.6 GHz grade ``tsu_1600``, an access alone takes 5 wait states and an access issued back to back 6 or 7 ("Table sharing unit: chip integration", section "Register crossing wait states"). The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
 
 An access ends with a two-cycle ERROR response, with no wait state before it, when:
 
@@ -349,7 +349,22 @@ A counter write and a count in the same cycle leave the counter at zero. A count
 
 The uncorrectable-table flags (release 1.1) tell firmware which table to reload after a pipe's UNCORRECTABLE counter has moved. A flag is set by every uncorrectable half word that its table returns to the pipe's UNCORRECTABLE counter, also when that counter is saturated and when a counter write clears it in the same cycle. A flag is cleared only by a write of 1 to its bit and by a ``clk``-domain reset, and a flag that is set and cleared in the same cycle stays set. A counter write leaves the flags alone. Like the counters, a flag read that follows a lookup by a dozen ``clk`` cycles sees it. The frozen design and the kit-update design (releases 1.0) do not decode 0x070 and 0x074, so accesses there end with ERROR.
 
-STATUS bit 3 is set when a COMMIT write ends OKAY and cleared a few ``hclk`` cycles after the commit ends or is cut. Bit 2 is set when the ``clk`` domain enters reset while bit 3 is set. Bit 1 reads high while bit 0 is high, whatever its sticky state.
+STATUS bit 3 is set by the ``hclk`` edge that raises ``ahb_hreadyout`` to end a COMMIT write with OKAY, so a STATUS read issued right behind the write sees it. The ``clk`` side reports the commit until the later of two ``clk`` edges: the fourth after the one at which ``commit_done`` rises (one cycle after the commit ends, step 8), and the fourth after the ``hclk`` edge that set bit 3 (once the write's acknowledge has been released). Bit 3 is cleared at the third ``hclk`` edge after that. The commit's end is the later edge unless the commit is short and its readies come early, as for an empty commit whose readies rise in the first cycle of ``commit_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Later edge
+     - Bit 3 with ``clk`` at 690 ps
+     - Bit 3 with ``clk`` at 625 ps
+   * - Commit's end
+     - Cleared more than 6.76 and at most 8.76 ns after ``commit_done`` rises (4 ``clk`` and 2 to 3 ``hclk`` periods)
+     - Cleared more than 6.50 and at most 8.50 ns after ``commit_done`` rises
+   * - Write's release
+     - Set for exactly 4 ``hclk`` cycles
+     - Set for 3 ``hclk`` cycles when the first ``clk`` edge after the setting edge follows it within 125 ps, otherwise 4
+
+A ``clk``-domain reset clears bit 3 at the third ``hclk`` edge after ``lookup_ready`` falls, one cycle after bit 0 rises, and sets bit 2 at that edge if bit 3 was set. A COMMIT write that is still crossing when the reset starts can end OKAY as late as that edge. Bit 3 is then set for one cycle and cleared, with bit 2 set, at the next edge. A write that ends with ERROR sets neither bit. After the reset, bit 3 reads 0 until the next COMMIT write ends OKAY, whatever the first access to a ``clk``-domain register is. An ``hclk``-domain reset also clears bit 3, and a commit that runs on through it leaves bit 3 clear. These are the edges of the RTL. In silicon, a report or reset edge that meets an ``hclk`` edge can be taken one ``hclk`` cycle later. Bit 1 reads high while bit 0 is high, whatever its sticky state.
 
 Resets
 ======

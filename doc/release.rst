@@ -148,7 +148,7 @@ Release 1.0's open items below still stand, and these are open as well:
 * The sign-off's DRC deck judges 84 of the die's 416 windows, a fifth of the area, and counts the markers of 13 stock rules without judging them (see above). The other four fifths are checked by the router's rules only.
 * The project's equivalence check and the register proof both hold ``scan_en`` at 0, and the equivalence check looks for no glitch. Scan mode rests on the scan shift simulation through every chain.
 * The project's equivalence check gave no answer (exit 2 after 516 s) on a copy of the frozen netlist with one gate flipped in a decoder's syndrome cone, where it should have found a difference. Its proofs of the real netlists end with checked certificates and stand, but a real fault in a decoder cone might get no answer rather than a difference. The register proof finds such a fault (its bad case swaps two pins in a decoder's syndrome cone).
-* A second mutant draw (``--seed 2``) leaves one survivor in release 1.0 logic: the reset condition of ``commit_answer`` inverted. It shortens how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has crossed back (two reads in place of four), which doc/interface.rst allows ("a few ``hclk`` cycles"), so no check written from the specification can kill it.
+* A second mutant draw (``--seed 2``) leaves one survivor in release 1.0 logic: the reset condition of ``commit_answer`` inverted. It shortens how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has crossed back (two reads in place of four), which doc/interface.rst then allowed ("a few ``hclk`` cycles"), so no check written from the specification could kill it. Release 1.2 states the exact bound and adds ``make commit-answer-sim``, which kills it (see release 1.2).
 * The bench cannot align a W1C write with an uncorrectable event in one exact cycle of the flag register. The rule that a set wins over a clear is checked by the unit run of the flag logic (``make eco2-flags-sim``) on the patched RTL, by the equivalence proof of the ECO netlist, and at the ports only as far as a clear acting in one fixed cycle.
 * The flag paths cross the block in one cycle. They were repaired to a setup margin of 40 ps and keep +45.1 ps at SS, less than release 1.0's +64.7 ps, and the new worst path is the flag read into the response register.
 * Scan chain 6 is now the longest, at 634 flops, and chains 5 and 6 changed polarity (doc/integration.rst gives the new table).
