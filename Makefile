@@ -16,6 +16,7 @@ include flow/grade.mk
 include tools/grade.mk
 include tools/grade_sim.mk
 include tools/commit_sim.mk
+include tools/grade_equivalence.mk
 DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2
 include flow/drc.mk
 include flow/pictures.mk

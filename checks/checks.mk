@@ -58,7 +58,7 @@ route-gate-bad:
 REGISTER_PROOF_OUT := $(CHECKS_OUT)/register_proof
 REGISTER_PROOF = python3 checks/register_proof.py --out $(REGISTER_PROOF_OUT)
 
-register-proof: finish eco eco2
+register-proof: finish eco eco2 grade
 	@mkdir -p $(REGISTER_PROOF_OUT)
 	@set -o pipefail; { \
 		status=0; \
@@ -67,6 +67,8 @@ register-proof: finish eco eco2
 		$(REGISTER_PROOF)/tsu_eco --file-list $(TSU_FILE_LIST) --netlist $(TSU_ECO_BUILD)/final/$(TSU_TOP).v \
 			--liberty-dir $(KIT_BUILD)/lib || status=1; \
 		$(REGISTER_PROOF)/tsu_eco2 --file-list $(ECO2_SRC)/rtl/files.f --netlist $(TSU_ECO2_BUILD)/final/$(TSU_TOP).v \
+			--liberty-dir $(KIT_BUILD)/lib || status=1; \
+		$(REGISTER_PROOF)/tsu_1600 --file-list $(GRADE_SRC)/rtl/files.f --netlist $(TSU_1600_BUILD)/final/$(TSU_TOP).v \
 			--liberty-dir $(KIT_BUILD)/lib || status=1; \
 		exit $$status; \
 	} 2>&1 | tee $(REGISTER_PROOF_OUT)/register_proof.txt

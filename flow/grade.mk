@@ -43,6 +43,10 @@ $(GRADE_CONSTRAINTS)/%.sdc: constraints/%.sdc
 
 grade-constraints: $(GRADE_FLOW_SDC) $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)
 
+# The grade's stages, which the sub-makes of checks that set TSU_BUILD to
+# the grade's folder leave to flow.mk, read no more of this file.
+ifneq ($(TSU_BUILD),$(TSU_1600_BUILD))
+
 # synthesis of the grade's RTL on the updated kit (tools/grade.mk)
 GRADE_SOURCES = $(foreach source,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(GRADE_SRC)/rtl/files.f 2>/dev/null),\
 	$(if $(wildcard $(source)),$(source),$(GRADE_SRC)/rtl/$(source)))
@@ -173,3 +177,16 @@ $(TSU_1600_BUILD)/final/$(TSU_TOP).gds: $(TSU_1600_BUILD)/sums/gds
 		--top $(TSU_TOP) --abstract $(GDS_ABSTRACTS))
 
 grade: $(TSU_1600_BUILD)/final/$(TSU_TOP).odb $(TSU_1600_BUILD)/final/$(TSU_TOP).gds
+
+endif
+
+.PHONY: grade-early grade-scan-sim grade-report grade-gate
+
+# constraints and taps on the placed design
+grade-early: $(TSU_1600_BUILD)/place/$(TSU_TOP).odb
+	signoff run signoff/tsu_1600.toml --early $(TSU_1600_BUILD)/place/$(TSU_TOP).def --out $(SIGNOFF_OUT)/grade_early
+
+# scan shift through every chain, against the chains stitched in this layout
+grade-scan-sim: grade
+	$(MAKE) scan-sim SCAN_SIM_DIR=build/scan_sim_grade SCAN_SIM_NETLIST=$(TSU_1600_BUILD)/final/$(TSU_TOP).v \
+		SCAN_SIM_REPORT=$(TSU_1600_BUILD)/reports/scan_chains.txt

@@ -40,9 +40,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# straps added where the 1.45 GHz grid drops most
+# straps added where the 1.45 GHz grid drops most, each set of a few pairs
+# from its offset
 foreach {layer settings} $grade_straps {
-    strap core $layer $settings
+    add_pdn_stripe -grid core -layer $layer -width [dict get $settings width] \
+        -spacing [dict get $settings spacing] -pitch [dict get $settings pitch] \
+        -offset [dict get $settings offset] -number_of_straps [dict get $settings count]
 }
 
 # The M5 straps of the core grid run over the SRAMs, whose supply stripes are
