@@ -17,7 +17,7 @@ include tools/grade.mk
 include tools/grade_sim.mk
 include tools/commit_sim.mk
 include tools/grade_equivalence.mk
-DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2
+DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600
 include flow/drc.mk
 include flow/pictures.mk
 include checks/checks.mk
@@ -28,23 +28,35 @@ include flow/views.mk
 
 .PHONY: test function early model-selftest vectors-check bench signoff
 
-# What CI runs on every landing, in two branches side by side: the checks
-# on the RTL, and the layout of all three levels with the checks that read
-# it. Each branch runs its steps one after the other.
-.PHONY: test-function test-layout
+# What CI runs on every landing: the kit and the patched sources first, then
+# three branches side by side, the checks on the RTL, the layout of the three
+# released levels with the checks that read it, and the 1.6 GHz grade's layout
+# with its checks, and last the checks that read every level. Each branch
+# runs its steps one after the other.
+.PHONY: test-function test-layout test-grade test-levels
 test:
-	$(MAKE) -j2 test-function test-layout
+	$(MAKE) -j1 kit eco2-sources grade-sources grade-constraints
+	$(MAKE) -j3 test-function test-layout test-grade
+	$(MAKE) -j1 test-levels
 
 test-function:
 	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad \
 		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad \
-		eco2-flags-sim eco2-flags-sim-bad
+		eco2-flags-sim eco2-flags-sim-bad grade-function grade-ahb-sim grade-ahb-sim-bad \
+		commit-answer-sim commit-answer-sim-bad
 
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
-		kit kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
+		kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
 		eco2 eco2-gate eco2-early eco2-equivalence eco2-frozen-check eco2-frozen-check-bad eco2-checks \
-		eco2-scan-sim register-proof register-proof-bad drc-count drc-count-bad pictures-bad views views-check-bad
+		eco2-scan-sim register-proof-bad
+
+test-grade:
+	$(MAKE) -j1 grade-early grade grade-gate grade-equivalence grade-scan-sim
+
+test-levels:
+	$(MAKE) -j1 grade-layout-checks grade-footprint-bad register-proof drc-count drc-count-bad pictures-bad \
+		views views-check-bad
 
 # reference model and the vectors it generates
 model-selftest:
@@ -69,24 +81,35 @@ eco2-model-selftest: eco2-sources
 eco2-function: eco2-sources
 	signoff run signoff/tsu_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/eco2_function
 
+# the grade's design description and the bench with clk at 625 ps
+.PHONY: grade-function
+grade-function: grade-sources grade-constraints
+	signoff run signoff/tsu_1600.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/grade_function
+
 # constraints and taps on the placed design
 early: $(TSU_BUILD)/place/$(TSU_TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(TSU_BUILD)/place/$(TSU_TOP).def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off of all three levels from a clean build, the frozen
-# design, the kit-update ECO and release 1.1, then the project's own checks
-# on each. Everything runs even after a failure, so that every figure is
-# seen. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off of all four levels from a clean build, the frozen
+# design, the kit-update ECO, release 1.1 and the 1.6 GHz grade, then the
+# project's own checks on each and those that read every level. Everything
+# runs even after a failure, so that every figure is seen.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish eco eco2
+SIGNOFF_PARTS := tsu tsu_eco tsu_eco2 tsu_1600 checks eco_checks eco2_checks grade_checks levels_checks
+signoff: finish eco eco2 grade
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu; echo $$? > $(SIGNOFF_OUT)/tsu.status
 	-signoff run signoff/tsu_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco; echo $$? > $(SIGNOFF_OUT)/tsu_eco.status
 	-signoff run signoff/tsu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco2; echo $$? > $(SIGNOFF_OUT)/tsu_eco2.status
+	-signoff run signoff/tsu_1600.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_1600; echo $$? > $(SIGNOFF_OUT)/tsu_1600.status
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
-	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check drc-count; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
-	@status=0; for part in tsu tsu_eco tsu_eco2 checks eco_checks eco2_checks; do \
+	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
+	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad \
+		commit-answer-sim commit-answer-sim-bad; echo $$? > $(SIGNOFF_OUT)/grade_checks.status
+	-$(MAKE) register-proof drc-count; echo $$? > $(SIGNOFF_OUT)/levels_checks.status
+	@status=0; for part in $(SIGNOFF_PARTS); do \
 		echo "signoff: $$part exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \
 		test "$$(cat $(SIGNOFF_OUT)/$$part.status)" = 0 || status=1; \
 	done; exit $$status

@@ -5,7 +5,7 @@ GRADE_REFERENCE_DEF ?= $(TSU_ECO2_BUILD)/final/$(TSU_TOP).def
 GRADE_FINAL_DEF ?= $(TSU_1600_BUILD)/final/$(TSU_TOP).def
 GRADE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/tsu_1600
 
-.PHONY: grade-footprint grade-footprint-bad grade-signoff-checks
+.PHONY: grade-footprint grade-footprint-bad grade-signoff-checks grade-layout-checks
 
 # Macro places and M9 supply pins against the 1.45 GHz block. An earlier
 # stage's DEF can be given, with --macros-only before the power grid.
@@ -51,3 +51,15 @@ grade-signoff-checks:
 		python3 checks/footprint.py $(GRADE_REFERENCE_DEF) $(GRADE_FINAL_DEF) || status=1; \
 		exit $$status; \
 	} 2>&1 | tee $(GRADE_CHECKS_OUT)/checks.txt
+
+# the checks that read the layout alone, for CI
+grade-layout-checks:
+	@mkdir -p $(GRADE_CHECKS_OUT)
+	@set -o pipefail; { \
+		status=0; \
+		python3 checks/slvt_share.py $(GRADE_FINAL_DEF) || status=1; \
+		python3 checks/instance_count.py $(GRADE_FINAL_DEF) $(GRADE_SRC)/rtl/tsu.sv || status=1; \
+		python3 checks/banned_cells.py $(GRADE_FINAL_DEF) $(ECO_BANNED) --lef $(ECO_CELL_LEF) || status=1; \
+		python3 checks/footprint.py $(GRADE_REFERENCE_DEF) $(GRADE_FINAL_DEF) || status=1; \
+		exit $$status; \
+	} 2>&1 | tee $(GRADE_CHECKS_OUT)/layout_checks.txt

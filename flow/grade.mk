@@ -190,3 +190,17 @@ grade-early: $(TSU_1600_BUILD)/place/$(TSU_TOP).odb
 grade-scan-sim: grade
 	$(MAKE) scan-sim SCAN_SIM_DIR=build/scan_sim_grade SCAN_SIM_NETLIST=$(TSU_1600_BUILD)/final/$(TSU_TOP).v \
 		SCAN_SIM_REPORT=$(TSU_1600_BUILD)/reports/scan_chains.txt
+
+# figures of the finished layout on the updated extraction rules, from the
+# ECOs' report scripts, and the gate that CI holds them to
+grade-report: grade
+	$(call run_grade_stage,grade_congestion,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/final/$(TSU_TOP) \
+		$(PNR) flow/eco_congestion.tcl)
+	$(call run_grade_stage,grade_report,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/final/$(TSU_TOP) \
+		FLOW_SPEF=$(TSU_1600_BUILD)/final/$(TSU_TOP).spef \
+		FLOW_GLOBAL_ROUTE_LOG=$(TSU_1600_BUILD)/logs/grade_congestion.log $(PNR) flow/eco_report.tcl)
+	@cat $(TSU_1600_BUILD)/reports/eco_report.txt
+	@cat $(TSU_1600_BUILD)/reports/eco_report_groups.txt
+
+grade-gate: grade-report
+	python3 checks/route_gate.py $(TSU_1600_BUILD)/reports/eco_report.txt signoff/pending
