@@ -217,3 +217,38 @@ The plan for the uncorrectable-table flags and their functional ECO was read aga
      - minor
      - The ECO traces the chains again from the scan inputs after stitching, and the integration notes give the new table.
      - ``make eco2-scan-sim``: the scan shift through all 16 chains of the ECO netlist against the traced table (chains 5 and 6 now 633 and 634 flops).
+
+Release 1.2 review
+==================
+
+The plan for the 1.6 GHz grade ``tsu_1600`` and its draft limits were read against the requirements, and its budgets were computed again. These are its four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The draft scaled the port budgets with the period (227, 313 and 250 ps). A neighbour that delivers a west request at the specified 250 ps then meets a block signed off for 625 - 227 - 20 = 378 ps inside, 23 ps over the period in total, and the east results and the commit handshake miss by 25 and 32 ps the same way.
+     - serious
+     - The budgets stay 250, 345, 275 and 1,100 ps, in the locked limits and in the grade's constraints, which are the released files with only the ``clk`` period and the crossing bounds at 625 ps (flow/grade.mk checks that nothing else changed). The plan's budget table gives 355, 330 and 260 ps inside.
+     - The sign-off's ``sdc`` and ``slack`` checks of ``tsu_1600``.
+   * - G2
+     - A limit on the die area alone passes a die of 249.0 x 157.0 um, two east result pins swapped or moved M9 supply pins, so a grade that does not fit the 1.45 GHz slot could sign off.
+     - serious
+     - The locked limits hold ports, pins, pin order and outline to ``tsu_eco2``'s final DEF in a ``frozen`` table. checks/footprint.py holds every macro's master, origin, orientation and FIXED status and every M9 supply pin shape to the same DEF.
+     - The sign-off's ``frozen`` check of ``tsu_1600``; ``make grade-footprint`` and ``make grade-footprint-bad`` (one VSS pin shape moved by 21.6 um and by 1 um, each reported as one moved shape).
+   * - G3
+     - 26 SRAMs at 4.42 mW and the logic scaled by 690/625 draw about 250 mW, 12% more current than the 1.45 GHz block, and on the unchanged grid the block's own drop is about 2.53%, over 2.5%. The plan told integration only of timing and chains.
+     - serious
+     - The grid below M9 gains an M7 pair under the first M9 pins and M8 pairs across the staging SRAMs and along the north edge, where the drop map of the first layout peaked (2.49% VDD, 2.34% VSS). The integration notes give the grade's power, its current per rail and the SRAM figure.
+     - The sign-off's ``ir`` and ``power`` checks of ``tsu_1600`` (runs r11 and r12), and the integration notes' figures from run r12.
+   * - G4
+     - The locked bench holds the crossing's 4 to 8 wait states only for a ``clk`` period between 683 and 697 ps, so at 625 ps every run passes whatever the wait count. The draft claimed that the range changes, while the integration notes' formula gives 5 alone and 5 to 7 back to back.
+     - minor
+     - doc/interface.rst and the integration notes give the wait states at 625 ps. Back to back with no idle cycle the formula gives 6 or 7, and 5 needs an idle cycle between accesses, so "5 to 7" holds for accesses at any spacing.
+     - ``make grade-ahb-sim`` (``clk`` at exactly 625 ps in half periods of 312 and 313 ps, 60 phases: 5 wait states in all 288 accesses alone, 6 in all 336 back to back, 13 for the first after an ``hclk`` reset), in CI and ``make signoff``; ``make grade-ahb-sim-bad``, which expects one wait state fewer and fails.

@@ -436,6 +436,59 @@ flow/eco2.tcl runs on the final database of ``tsu_eco`` with the updated kit, an
 
 The sign-off's ``frozen`` check compares the result with ``tsu_eco``'s final DEF and keeps ports, pins, pin order, outline, placement and clock tree. The added flags are new clock sinks and the sweep removes cells, so both stand by name in the ``except`` list of signoff/tsu_eco2_frozen.toml, which flow/eco2_frozen.py writes from the ECO's log (build/tsu_eco2/reports/eco2_cells.txt). ``make eco2-frozen-check`` fails if the two differ. ``logic`` is left out, because new registers cannot pass it, and the equivalence proof stands for it. Retention is defined as for the kit-update ECO, against ``tsu_eco``.
 
+
+Release 1.2: 1.6 GHz speed grade
+================================
+
+The switch's faster bin runs its pipelines at 1.6 GHz. Release 1.2 adds a speed grade for it, ``tsu_1600``, with release 1.1's function in exactly the footprint of the 1.45 GHz block: the same ports, pins, pin order, outline, macro places and M9 supply pins. Chip integration can then drop either grade into the same slot. The grade is a new layout from synthesis to GDS on the updated kit, so no banned cell is ever placed and no margin for a kit change is kept. ``tsu``, ``tsu_eco`` and ``tsu_eco2`` keep their inputs and their sign-off.
+
+Sources and constraints
+-----------------------
+
+The sources are release 1.1's patched copy. make copies it to build/tsu_1600/src and applies the grade's own patches from grade/ on top. Placed timing showed no need for an RTL change (run r10), so grade/ holds no patch and the grade's RTL is release 1.1's. The bench is release 1.1's, and the grade's design description (grade/design.json) keeps every one of its runs, with ``clk`` at 625 ps. The bench's 1 ps time step turns that into 626 ps, inside the sign-off's 1% tolerance.
+
+The grade's constraints are generated from the released files. flow/grade.mk sets the ``clk`` period and the three crossing and reset bounds, which are one ``clk`` period, to 625 ps, and fails if any other line changes or a 690 is left. The port budgets therefore stay those of the specification. Nothing makes the neighbouring stages or the chip's wires faster, so the block takes the whole cut of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path at SS, 0.63 V, 100 C
+     - Budget at 625 ps
+   * - West pin to S1
+     - 625 - 250 - 20 = 355 ps, less setup and skew
+   * - S7 to east pin
+     - 625 - 275 - 20 = 330 ps, including clock to output
+   * - Commit, ``cold_phase``, ``lookup_ready``
+     - 625 - 345 - 20 = 260 ps, in and out
+   * - AHB-Lite
+     - 2000 - 1100 - 20 = 880 ps, unchanged
+   * - S3 to S4
+     - 625 - 240 (SRAM clock to output with the 10% derate) - 20 = 365 ps for wire, setup and skew
+   * - S5 to S6
+     - ``tsu_eco2``'s decoder paths had +62 ps at 690 ps, so about -3 ps at 625 ps as placed there
+   * - S6 to S7 with the flags
+     - +40 ps at 690 ps as the ECO placed them, about -25 ps at 625 ps
+
+At the first placement, before setup repair, the decoder stages had +1.8 ps and the flags +9.0 ps, because the flags now sit in the result stage with the cells they read. The worst port path was an east result at -2.3 ps. Repair took the placed design to +32.3 ps, inside 5% of the period, so no part of the parity or syndrome had to move between S5 and S6.
+
+Synthesis and timing
+--------------------
+
+Synthesis reads the updated kit's Liberty with the banned cells barred (tools/synth_grade.tcl). Leakier flavours are priced at half the released figure, so SLVT can take the cells that the shorter period needs, within the 25% limit. Flops, latches and clock gates stay LVT, since the kit bans their SLVT masters. Synthesis keeps the 5% late derate, which here stands for the wires that placement adds. The first synthesis gave 28,485 cells, which by the ratio of run r03 predicts about 48,800 placed instances. The grade's flow (flow/grade/) follows the released one, with the updated kit's Liberty, placement RC and extraction rules at every step. It repairs setup once more at placement, aims repair at a 20 ps margin in place of 60, and ends with a scripted repair of the routed database on extracted wires (flow/grade/eco.tcl).
+
+Power and grid
+--------------
+
+Each SRAM is counted at 4.42 mW, its 4 mW at 690 ps scaled by 690/625. ``tsu_eco2``'s logic drew 119.3 mW, and scaled by 690/625 that gives 131.7 mW, so the grade draws about 26 x 4.42 + 131.7 = 246.6 mW before upsizing, against 223.3 mW at 1.45 GHz. On the released grid the drop scales to 2.26% x 250 / 223.3 = 2.53%, over the 2.5% limit. The first layout measured 247.5 mW, 2.49% on VDD and 2.34% on VSS (run r10).
+
+The drop map of that layout peaked at the two staging SRAMs in the west band and along the north edge. The grid below M9 is strengthened there, with the M9 supply pins left where the 1.45 GHz block has them. One M7 pair runs under the first M9 pins over the staging SRAMs, two M8 pairs cross both staging SRAMs, and one M8 pair runs along the north edge above the last row of the 21.6 um mesh. M8 carries no signal, so its pairs cost no routing. The drop fell to 1.55% on VDD and 1.65% on VSS (run r11). The reasoning behind each pair is in that run's record. The chip's own drop above the pins grows with the grade's current, so the integration notes give the grade's power and its current per rail.
+
+Footprint and test
+------------------
+
+The floorplan script is the released one. Its die, macros and pins depend only on the settings and the ports, so they come out as in the 1.45 GHz block. The sign-off's ``frozen`` check holds ports, pins, pin order and outline to ``tsu_eco2``'s final DEF. ``make grade-footprint`` holds the macros (master, origin, orientation, FIXED) and every M9 supply pin shape to the same DEF. The sixteen scan chains are stitched by location in this layout, no chain mixes clocks, and ``make grade-scan-sim`` shifts through every chain against the table traced from the grade's netlist.
+
 Size
 ====
 

@@ -97,3 +97,21 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - \-
      - \-
      - r09_register_proof.rst
+   * - r10
+     - 1.6 GHz grade at 625 ps on the 1.45 GHz grid: synthesis to GDS, then the sign-off's power and IR (2.49% VDD, 2.34% VSS)
+     - +34.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65%
+     - r10_grade_first_pass.rst
+   * - r11
+     - 1.6 GHz grade with M7 and M8 pairs added below M9, then the sign-off's power and IR (1.55% VDD, 1.65% VSS)
+     - +40.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65%
+     - r11_grade_grid.rst
