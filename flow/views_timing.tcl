@@ -79,10 +79,10 @@ report_checks -from [get_ports scan_en] -${edge}_to $pin -path_delay max -uncons
     -format full >> ${out}_scan_en_$tag.txt
 
 # The register crossing's request and acknowledge, from the launching clock
-# pin to the first synchronizer stage, setup included. The constraints hold
-# each to one clk period without the clock latency, so that period less the
-# slack is the delay.
-set bound [get_property [get_clocks clk] period]
+# pin to the first synchronizer stage, setup included. The delay and its
+# bound are read from the path that the constraints' set_max_delay
+# -ignore_clock_latency times, so that they follow the design's own
+# constraints and not the clk period.
 set file [open ${out}_crossing_$tag.txt w]
 foreach {name pattern} {request {u_control.u_cdc_target.u_request_sync.first_stage*}
                         acknowledge {u_control.u_ahb_slave.u_acknowledge_sync.first_stage*}} {
@@ -90,7 +90,12 @@ foreach {name pattern} {request {u_control.u_cdc_target.u_request_sync.first_sta
     if {[llength $cells] != 1} {
         error "no single first stage for the $name"
     }
-    set slack [get_property [get_pins [get_full_name $cells]/D] slack_max]
-    puts $file [format "crossing %s %s: %.1f ps" $tag $name [expr {$bound - $slack}]]
+    set path [find_timing_paths -to [get_pins [get_full_name $cells]/D] -path_delay max]
+    if {[llength $path] != 1 || ![$path is_path_delay]} {
+        error "the $name is not bounded by set_max_delay"
+    }
+    set delay [sta::time_sta_ui [expr {[$path data_arrival_time] + [$path margin]}]]
+    set bound [sta::time_sta_ui [expr {[$path data_required_time] + [$path margin]}]]
+    puts $file [format "crossing %s %s: %.1f ps, bound %.1f ps" $tag $name $delay $bound]
 }
 close $file
