@@ -410,3 +410,48 @@ No spare cells
 --------------
 
 The layout holds no spare cells, so release 1.1 added cells in every layer: 181 cells and 10 flops from the patch and 19 buffers from repair, with 62 cells of the replaced cones removed and 2 resized. A change after tape-out of a chip that carries this block would therefore need new base layers, not a metal-only mask set.
+
+Release 1.2: the 1.6 GHz grade
+==============================
+
+``tsu_1600`` runs ``clk`` at 625 ps and drops into the slot of the 1.45 GHz block. Its outline, ports, pin shapes, pin order, macro places and M9 supply pins are those of ``tsu_eco2`` (the sign-off's ``frozen`` check and ``make grade-footprint``), so everything above on placing the block, its pins and its M9 straps holds unchanged. Its views are built by ``make views`` into build/views/tsu_1600/, on the updated kit and the grade's own constraints. What differs is listed here.
+
+Power and current
+-----------------
+
+Each SRAM is counted at 4.42 mW, its 4 mW at 690 ps scaled to 625 ps. The block draws 246.48 mW in the testbench workload, against 223.27 mW for the 1.45 GHz block, which is about 352 mA on each rail at 0.7 V against 319 mA, 10% more (run r11). The chip's drop above the block's M9 pins grows with that current, and must be budgeted for it.
+
+The grade's grid below M9 has one more M7 pair at x = 9.3 and 10.4 um and three more M8 pairs at y = 59.4, 81.0 and 147.4 um (``VSS``, with ``VDD`` 3.2 um above), where the drop of the 1.45 GHz grid peaked. Its own static drop is 1.55% on ``VDD`` and 1.65% on ``VSS`` with ideal supplies on its 24 M9 straps (run r11), which leaves the chip 0.95% (6.7 mV) on ``VDD`` and 0.85% (6.0 mV) on ``VSS`` down to the pins.
+
+Timing model and crossing
+-------------------------
+
+The Liberty models at SS, TT and FF are written from the grade's layout and constraints, one corner a session, and hold the same 1,398 pins. Against flat timing on 1,394 ports they agree within -0.84 ps for setup and -0.33 ps for hold at SS (``make views``). The chip must time the grade with its own models, because every arc differs from the 1.45 GHz block's.
+
+The crossing delay d is 276.9 ps at SS (142.8 ps for the request, 134.1 ps for the acknowledge), against 302.2 ps in ``tsu_eco2``. With ``clk`` at 625 ps an access alone takes 4 + floor(3,401.9 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,151.9 / 2,000) = 7, as given in "Register crossing wait states". ``scan_en`` reaches its 10,968 SE pins at 335.5 ps at the latest at SS (slew 39.7 ps, 15 cells deep), and the port's load is 3.60 fF.
+
+Scan chains
+-----------
+
+The chains are stitched by location in the grade's own layout, so their lengths and polarities differ from both 1.45 GHz tables. The table is traced from the grade's netlist by tests/scan_chains.py, and ``make grade-scan-sim`` passes every chain. The chains hold all 9,537 flops, and the longest takes 630 shifts, 6.3 us a pattern at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverting
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 630 each
+     - no
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 629 each
+     - yes
+   * - 15
+     - ``hclk``
+     - 97
+     - yes
