@@ -31,3 +31,25 @@ grade-ahb-sim-bad: grade-sources
 		grep -q "^PASS check $$check:" $(GRADE_SIM_DIR)/ahb_wait_bad.log || \
 			{ echo "grade-ahb-sim-bad: check $$check did not pass"; exit 1; }; done
 	@grep '^WAIT STATES FAIL' $(GRADE_SIM_DIR)/ahb_wait_bad.log
+
+# The sign-off's mutant draw on the grade leaves one survivor: the settle
+# counter of the AHB slave cleared by every acknowledge, not only before it
+# has settled. The locked bench checks wait states only near 690 ps, so at
+# 625 ps nothing there sees the longer wait back to back. This run must
+# fail on a copy of the grade's RTL with exactly that mutation.
+GRADE_SIM_MUTANT_DIR := $(GRADE_SIM_DIR)/settle_mutant
+
+.PHONY: grade-ahb-sim-mutant
+grade-ahb-sim-mutant: grade-sources
+	@rm -rf $(GRADE_SIM_MUTANT_DIR) && mkdir -p $(GRADE_SIM_MUTANT_DIR)
+	@cp -r $(GRADE_SRC)/rtl $(GRADE_SIM_MUTANT_DIR)/
+	@sed -i 's/else if (!settled \&\& acknowledge_sync)/else if (acknowledge_sync)/' $(GRADE_SIM_MUTANT_DIR)/rtl/tsu_ahb_slave.sv
+	@test "$$(diff $(GRADE_SRC)/rtl/tsu_ahb_slave.sv $(GRADE_SIM_MUTANT_DIR)/rtl/tsu_ahb_slave.sv | grep -c '^>')" = 1 \
+		|| { echo "grade-ahb-sim-mutant: the mutation did not change exactly one line"; exit 1; }
+	@sed 's@$(GRADE_SRC)/rtl/@$(GRADE_SIM_MUTANT_DIR)/rtl/@' $(GRADE_SRC)/rtl/files.f > $(GRADE_SIM_MUTANT_DIR)/rtl/files.f
+	@if $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v -f $(GRADE_SIM_MUTANT_DIR)/rtl/files.f \
+		grade/tests/ahb_wait_625_tb.sv --top ahb_wait_625_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ps/1ps \
+		> $(GRADE_SIM_MUTANT_DIR)/ahb_wait.log 2>&1; then \
+		echo "grade-ahb-sim-mutant: the run passed on the mutated slave"; exit 1; fi
+	@grep '^FAIL check back_to_back: ' $(GRADE_SIM_MUTANT_DIR)/ahb_wait.log
+	@grep '^WAIT STATES FAIL' $(GRADE_SIM_MUTANT_DIR)/ahb_wait.log
