@@ -42,7 +42,7 @@ test:
 test-function:
 	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad \
 		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad \
-		eco2-flags-sim eco2-flags-sim-bad grade-function grade-ahb-sim grade-ahb-sim-bad \
+		eco2-flags-sim eco2-flags-sim-bad grade-function grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
 		commit-answer-sim commit-answer-sim-bad
 
 test-layout:
@@ -106,7 +106,7 @@ signoff: finish eco eco2 grade
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
 	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
-	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad \
+	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
 		commit-answer-sim commit-answer-sim-bad; echo $$? > $(SIGNOFF_OUT)/grade_checks.status
 	-$(MAKE) register-proof drc-count; echo $$? > $(SIGNOFF_OUT)/levels_checks.status
 	@status=0; for part in $(SIGNOFF_PARTS); do \
