@@ -356,6 +356,21 @@ These runs use the team's four-state simulator (see tools/README.rst). Each took
    * - ``make eco2-flags-sim-bad``
      - the same on a copy of the result stage, made by the target in build/eco2_sim/clear_wins, in which a clear wins over a set in the same cycle
      - the run fails with ``FAIL check set_wins`` (2,931 errors), and the other five checks pass
+   * - ``make grade-ahb-sim``
+     - grade/tests/ahb_wait_625_tb.sv on the grade's RTL, ``clk`` in half periods of 312 and 313 ps, ``hclk`` at 2 ns moved across 60 ``clk`` phases
+     - every access alone takes 5 wait states, every back-to-back access 5 to 7, the first access after an ``hclk`` reset 13, and every access ends OKAY with reads as written (seen: 5, 6 and 13 in 288, 336 and 12 accesses)
+   * - ``make grade-ahb-sim-bad``
+     - the same, expecting one wait state fewer (``+alone=4 +back_min=4 +back_max=6``)
+     - the run fails ``alone`` and ``first_after_hclk_reset``, and the phase and response checks pass
+   * - ``make grade-ahb-sim-mutant``
+     - the same on a copy of the grade's RTL whose settle counter is cleared by every acknowledge, the sign-off's surviving mutant of the grade
+     - the run fails ``back_to_back`` (13 wait states) and ``alone`` (7 to 10)
+   * - ``make commit-answer-sim``
+     - grade/tests/commit_answer_tb.sv on the grade's RTL at 625 ps and 690 ps, which predicts every STATUS read from the recorded clock edges
+     - all seven checks and both runs pass
+   * - ``make commit-answer-sim-bad``
+     - the same on a copy with the commit answer's reset condition inverted, the survivor of release 1.1's second mutant draw
+     - the run fails ``short_commit`` (bit 3 set for 2 to 3 ``hclk`` cycles), and the other checks pass
 
 The patched bench with ``+base_design`` also fails on the patched RTL, because both offsets answer OKAY after a data phase of six cycles.
 
@@ -466,7 +481,7 @@ Scan mode is proved by neither this check nor the equivalence check, and rests o
 Continuous integration
 ======================
 
-CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` runs two lists of targets side by side, the RTL checks and the layout, each in the order below, and fails when any target fails. A target whose name ends in ``-bad`` runs a check on a bad input and passes only when that check fails for the expected reason.
+CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` first builds the updated kit and the patched sources of releases 1.1 and 1.2, then runs three lists of targets side by side, the RTL checks, the layout of the released levels and the layout of the 1.6 GHz grade, each in the order below, and last the checks that read every level. It fails when any target fails. A target whose name ends in ``-bad`` or ``-mutant`` runs a check on a bad input and passes only when that check fails for the expected reason.
 
 .. list-table:: RTL checks (``make test-function``)
    :header-rows: 1
@@ -479,12 +494,14 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``function``
    * - Four-state reset simulation, and counter saturation with its bad case
      - ``reset-sim``, ``counter-sim``, ``counter-sim-bad``
-   * - Release 1.1: the patch set applied to a copy, the patched model's self-test and the sign-off command's function checks on the patched design
+   * - Release 1.1: the patched model's self-test and the sign-off command's function checks on the patched design
      - ``eco2-model-selftest``, ``eco2-function``
    * - Release 1.1: the extra simulator runs ("Runs outside the sign-off") with their bad cases
      - ``eco2-bench-base``, ``eco2-bench-bad``, ``eco2-counter-sim``, ``eco2-counter-sim-bad``, ``eco2-flags-sim``, ``eco2-flags-sim-bad``
+   * - Release 1.2: the sign-off command's lock, design and bench checks with ``clk`` at 625 ps, the wait states at exactly 625 ps with their bad case and the surviving mutant, and STATUS bit 3 with its bad case
+     - ``grade-function``, ``grade-ahb-sim``, ``grade-ahb-sim-bad``, ``grade-ahb-sim-mutant``, ``commit-answer-sim``, ``commit-answer-sim-bad``
 
-.. list-table:: Layout (``make test-layout``)
+.. list-table:: Layout of the released levels (``make test-layout``)
    :header-rows: 1
 
    * - Step
@@ -499,17 +516,39 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``finish``, ``route-gate``
    * - The routed netlist proved equal to the RTL, and the scan shift through every chain
      - ``equivalence``, ``scan-sim``
-   * - The updated kit and the check that its capacitance and banned cells took
-     - ``kit``, ``kit-check``, ``kit-check-bad``
+   * - The check that the updated kit's capacitance and banned cells took
+     - ``kit-check``, ``kit-check-bad``
    * - Kit-update ECO at full size through detailed routing with its route gate, the early checks on its placed database, the equivalence check of its netlist and its own checks
      - ``eco``, ``eco-gate``, ``eco-early``, ``eco-equivalence``, ``eco-checks``, ``eco-checks-bad``
    * - Release 1.1 functional ECO through detailed routing with its route gate and early checks, its netlist proved equal to the patched RTL and different from the released RTL, the frozen exceptions against the ECO's log, its own checks and the scan shift through every chain
      - ``eco2``, ``eco2-gate``, ``eco2-early``, ``eco2-equivalence``, ``eco2-frozen-check``, ``eco2-frozen-check-bad``, ``eco2-checks``, ``eco2-scan-sim``
-   * - Every register's next state of all three routed netlists proved against their RTL
-     - ``register-proof``, ``register-proof-bad``
+   * - The register proof's bad case
+     - ``register-proof-bad``
+
+.. list-table:: Layout of the 1.6 GHz grade (``make test-grade``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - The sign-off command's early checks on the placed DEF
+     - ``grade-early``
+   * - The grade at full size from synthesis through detailed routing, the last repair and the GDS, and its route gate
+     - ``grade``, ``grade-gate``
+   * - The routed netlist proved equal to the grade's RTL, and the scan shift through every chain
+     - ``grade-equivalence``, ``grade-scan-sim``
+
+.. list-table:: Every level (``make test-levels``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - The grade's SLVT share, instance count, banned cells and footprint against the 1.45 GHz block, and the footprint check's bad case
+     - ``grade-layout-checks``, ``grade-footprint-bad``
+   * - Every register's next state of all four routed netlists proved against their RTL
+     - ``register-proof``
    * - The router's DRC markers over the whole die of every level
      - ``drc-count``, ``drc-count-bad``
-   * - Bad inputs of the pictures, then the hand-off views with their checks
+   * - Bad inputs of the pictures, then the hand-off views of all four designs with their checks
      - ``pictures-bad``, ``views``, ``views-check-bad``
 
 The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. ``reset-sim-bad``, ``scan-sim-bad`` and ``equivalence-bad`` are make targets of their own and are not part of CI. The README gives the time that CI takes.
