@@ -82,3 +82,9 @@ pictures-bad:
 	@grep -q 'M6.ppm holds 9 bytes of pixels' $(PICTURE_BUILD)/bad/blend.log
 	@grep -h 'no instance no_such_instance\|is 300 kB or more\|bytes of pixels' $(PICTURE_BUILD)/bad/eco.log \
 		$(PICTURE_BUILD)/bad/floorplan.log $(PICTURE_BUILD)/bad/blend.log
+
+# the 1.6 GHz grade's final layout, drawn as the floorplan picture
+.PHONY: grade-picture
+grade-picture: grade
+	$(MAKE) floorplan-picture PICTURE_BUILD=build/pictures/grade \
+		FLOORPLAN_PICTURE_DEF=$(TSU_1600_BUILD)/final/$(TSU_TOP).def FLOORPLAN_PICTURE=$(TSU_1600_BUILD)/reports/floorplan.png
