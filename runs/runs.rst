@@ -115,3 +115,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 65%
      - r11_grade_grid.rst
+   * - r12
+     - sign-off of all four levels from a clean clone of 1eec8dc (``make signoff --record``): SIGNOFF PASS on each, every own check passing
+     - +40.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 64.9%
+     - r12_grade_signoff.rst
