@@ -2,6 +2,91 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 of the table sharing unit is the design of commit 1eec8dc. It adds ``tsu_1600``, a 1.6 GHz speed grade of release 1.1: the same RTL, laid out afresh from synthesis to GDS on the updated kit with ``clk`` at 625 ps, in exactly the footprint of the 1.45 GHz block (outline, ports, pin shapes, pin order, macro places and M9 supply pins). The plan's section "Release 1.2: 1.6 GHz speed grade" describes it. The released levels ``tsu``, ``tsu_eco`` and ``tsu_eco2`` keep their inputs and their figures, and ``tsu_eco2`` stays the 1.45 GHz hand-off.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - Sources: release 1.1's patched copy, with a folder for the grade's own patches (none were needed), and the grade's design description
+     - grade/, grade/design.json, flow/grade.mk
+   * - Constraints: the released files with the ``clk`` period and the crossing bounds at 625 ps, generated and checked by make
+     - flow/grade.mk (build/tsu_1600/constraints/)
+   * - Synthesis on the updated kit, and the layout flow with its strengthened grid and last repair
+     - tools/synth_grade.tcl, tools/grade.mk, flow/grade/, flow/floorplan.tcl, flow/eco_finish.tcl
+   * - Sign-off configuration, with the locked limits of the grade
+     - signoff/tsu_1600.toml, signoff/tsu_1600_design.toml, signoff/tsu_1600.limits.toml
+   * - The project's own checks and simulations of the grade
+     - checks/footprint.py, checks/grade_checks.mk, tools/grade_sim.mk, tools/commit_sim.mk, tools/grade_equivalence.mk, grade/tests/
+   * - Drop map of a sign-off run
+     - flow/ir_map.py
+
+``make views`` builds the grade's views into build/views/tsu_1600/ on the updated kit and its own constraints, and checks them like the others. The integration notes, section "Release 1.2: the 1.6 GHz grade", give what differs from the 1.45 GHz block: power and current per rail, the SRAM figure of 4.42 mW, the grid and drop, the timing model, the crossing delay and the chain table. The layout is build/tsu_1600/final/tsu.odb and tsu.gds.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 1eec8dc (run r12) rebuilt all four levels and ran the sign-off command and the project's own checks and simulations on each. All four end SIGNOFF PASS, every own check passes, and the figures of the three released levels repeat those of run r08. The recorded rows were committed there (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release`` then passed in the same clone, with ``record`` compared to them. The grade's figures come from its sign-off report and from ``make grade-signoff-checks``, ``make register-proof`` and ``make drc-count`` in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsu_eco2`` (690 ps)
+     - ``tsu_1600`` (625 ps)
+   * - setup WNS, func at SS, TT and FF
+     - +45.1, +149.0, +185.9 ps
+     - +40.6, +109.7, +142.5 ps
+   * - setup WNS, shift at SS
+     - +316.6 ps
+     - +211.8 ps
+   * - hold WNS at SS, TT and FF
+     - +23.4, +13.9, +7.4 ps
+     - +27.4, +15.4, +9.1 ps
+   * - static IR drop, VDD and VSS
+     - 2.26%, 2.12%
+     - 1.55%, 1.65%
+   * - workload power
+     - 223.27 mW
+     - 246.48 mW
+   * - SLVT share
+     - 5.3%
+     - 6.5%
+   * - synthesized cells, placed instances, utilization
+     - 28,429, 49,295, 64.9%
+     - 28,459, 48,399, 64.9%
+   * - banned instances
+     - 0
+     - 0
+   * - latency, throughput
+     - 7, 7 and 7 cycles; 4,500
+     - 7, 7 and 7 cycles; 4,500
+   * - router DRC markers over the whole die
+     - 0
+     - 0
+   * - register proof points
+     - 12,665
+     - 12,665
+
+The equivalence check proves the grade's routed netlist equal to its RTL, and the register proof proves every next state, output and SRAM input pin. The sign-off's ``frozen`` check finds ports, pins, pin order and outline as in ``tsu_eco2``'s final DEF, and ``make grade-footprint`` the 26 macros and 24 M9 supply pin shapes. The scan shift passes through all 16 chains of the grade's netlist. The AHB crossing's wait states at exactly 625 ps are 5 for an access alone and 6 back to back (``make grade-ahb-sim``), within the integration notes' bound of 5 to 7.
+
+The sign-off's mutant draw on the grade caught 29 of 30 and 20 of 20. The survivor clears the AHB slave's settle counter on every acknowledge, not only before it has settled, which lengthens every wait (7 to 10 alone, 13 back to back). The locked bench checks the wait count only for a ``clk`` period near 690 ps, so at 625 ps it cannot see the change. ``make grade-ahb-sim-mutant`` runs the project's own wait-state simulation on a copy with that mutation, and it fails. The reset of the commit answer, which survived release 1.1's second draw, is killed the same way by ``make commit-answer-sim-bad``, now that doc/interface.rst states exactly how long STATUS bit 3 stays set.
+
+Known to be open
+----------------
+
+* The grade's power and drop rest on the SRAMs' typical-only views and the 4.42 mW figure, like the other levels'. Its drop, 1.55% on VDD and 1.65% on VSS, leaves the chip 0.95% and 0.85% down to the block's pins at about 352 mA a rail.
+* The sign-off's mutant check still counts both survivors above, because it runs only the locked bench.
+* The DRC deck judges 84 of 416 windows on the grade as on the other levels, with 55,935 markers of the 13 unjudged stock rules in them.
+* Of release 1.1's open items below, these hold for the grade too: the DRC sample, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and no spare cells. The flag paths are no longer the worst at 625 ps (+97.4 ps at SS in the flow's last report, where the whole design has +40.2 ps). The grade's chains are 630 and 629 flops long (doc/integration.rst).
+
 Release 1.1
 ===========
 

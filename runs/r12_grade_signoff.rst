@@ -18,7 +18,12 @@ r12: four-level sign-off with the 1.6 GHz grade (release 1.2)
   signoff: grade_checks exit 0
   signoff: levels_checks exit 0
 
-The run wrote 18 ``tsu_1600`` rows to runs/signoff.csv and left every row of the three released levels as it was, so their figures repeat those of run r08 (commit 36e34f2). The released levels' power, drop, utilization and DRC marker counts read from their reports are those of r08 too: 223.14, 223.27 and 223.27 mW, 2.26% on VDD, 64.9%, 0 DRC violations.
+The run wrote 18 ``tsu_1600`` rows to runs/signoff.csv and left every row of the three released levels as it was, so their figures repeat those of run r08 (commit 36e34f2). The recorded rows were then committed in the clone (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release -j 4`` ran there alone and passed in 3,304 s::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tsu_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The released levels' power, drop, utilization and DRC marker counts read from their reports are those of r08 too: 223.14, 223.27 and 223.27 mW, 2.26% on VDD, 64.9%, 0 DRC violations.
 
 Excerpts of the grade's report
 ==============================

@@ -1,68 +1,72 @@
 # Lizardo-TSU: table sharing unit
 
-The table sharing unit (TSU) serves one pipe pair of the switch, between the key-extract and action stages. Each pipe looks up four mirrored hot tables of 256 x 128 bits every cycle and a shared 1,024-entry cold table every second cycle, with SEC-DED on each 64-bit half word and a fixed latency of seven cycles. A batch updater behind AHB-Lite stages up to 128 entries and writes every replica inside a commit window that both pipes leave empty. The block is built flat on ASAP7 at 1.45 GHz with 26 SRAM macros, and the late kit update is taken by an ECO on the frozen routed database. Release 1.1 adds two registers that name the table behind an uncorrectable error, taken as a functional ECO on the released layout.
+The table sharing unit (TSU) serves one pipe pair of the switch, between the key-extract and action stages. Each pipe looks up four mirrored hot tables of 256 x 128 bits every cycle and a shared 1,024-entry cold table every second cycle, with SEC-DED on each 64-bit half word and a fixed latency of seven cycles. A batch updater behind AHB-Lite stages up to 128 entries and writes every replica inside a commit window that both pipes leave empty. The block is built flat on ASAP7 at 1.45 GHz with 26 SRAM macros, and the late kit update is taken by an ECO on the frozen routed database. Release 1.1 adds two registers that name the table behind an uncorrectable error, taken as a functional ECO on the released layout. Release 1.2 adds `tsu_1600`, a 1.6 GHz speed grade of release 1.1, laid out afresh on the updated kit in exactly the footprint of the 1.45 GHz block.
 
 ![Floorplan of the routed block](doc/images/tsu_floorplan.png)
 
-The picture is the frozen design's final layout (`make floorplan-picture`), with the signal wires dimmed. Pipe 0's hot tables (T0 to T3) run along the north edge, the cold banks (B0 to B3) along the centre and pipe 1's hot tables along the south edge, each table a face-to-face pair around its channel (c). The staging SRAMs sit in the west band. Requests enter on the west edge and results leave on the east edge. The full routed picture is [doc/images/tsu_layout.png](doc/images/tsu_layout.png), and the cells changed by the kit-update ECO and by release 1.1 are marked in [doc/images/tsu_eco.png](doc/images/tsu_eco.png) and [doc/images/tsu_eco2.png](doc/images/tsu_eco2.png).
+The picture is the frozen design's final layout (`make floorplan-picture`), with the signal wires dimmed. Pipe 0's hot tables (T0 to T3) run along the north edge, the cold banks (B0 to B3) along the centre and pipe 1's hot tables along the south edge, each table a face-to-face pair around its channel (c). The staging SRAMs sit in the west band. Requests enter on the west edge and results leave on the east edge. The full routed picture is [doc/images/tsu_layout.png](doc/images/tsu_layout.png), the cells changed by the kit-update ECO and by release 1.1 are marked in [doc/images/tsu_eco.png](doc/images/tsu_eco.png) and [doc/images/tsu_eco2.png](doc/images/tsu_eco2.png), and the 1.6 GHz grade's layout is [doc/images/tsu_1600.png](doc/images/tsu_1600.png) (`make grade-picture`).
 
 ## Targets and results
 
-| Target | Specification | `tsu` | `tsu_eco` | `tsu_eco2` |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, r08 | PASS, r08 | PASS, r08 |
-| Setup slack | no violation, `clk` at 690 ps | +72.0 ps | +64.7 ps | +45.1 ps |
-| Hold slack | no violation at SS or FF, both modes | +7.0 ps | +7.2 ps | +7.4 ps |
-| Lookup latency | at most 7 cycles | 7, 7, 7 | 7, 7, 7 | 7, 7, 7 |
-| Results per pipe | 4,500 per 1,000 cycles | 4,500 | 4,500 | 4,500 |
-| Port budgets | 250, 345, 275, 1,100 ps | met | met | met |
-| Placed instances | about 72,000 | 49,104 | 49,157 | 49,295 |
-| Outline | 1.6:1, fixed at RTL freeze | 250.128 x 156.330 um | unchanged | unchanged |
-| SLVT share | at most 25% | 5.3% | 5.3% | 5.3% |
-| Static IR drop | at most 2.5% per rail | 2.26%, 2.12% | 2.26%, 2.12% | 2.26%, 2.12% |
-| Banned instances | none after an ECO | 516 | 0 | 0 |
-| Cells retained | at least 95% | \- | 100.00% | 99.87% |
-| Macros | fixed at their places | \- | 26 of 26 fixed | 26 of 26 fixed |
-| Router DRC, whole die | none | 0 | 0 | 0 |
-| LVS | clean | clean | clean | clean |
-| DRC deck | no error beyond a stock block's | clean, sampled | clean, sampled | clean, sampled |
-| Coverage, lines and branches | 90% | 99.0%, 97.9% | same bench | 100%, 100% |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | same bench | 30 of 30, 20 of 20 |
+| Target | Specification | `tsu` | `tsu_eco` | `tsu_eco2` | `tsu_1600` |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, r08 | PASS, r08 | PASS, r08 | PASS, r12 |
+| Clock `clk` | 690 ps; 625 ps for `tsu_1600` | 690 ps | 690 ps | 690 ps | 625 ps |
+| Setup slack | no violation | +72.0 ps | +64.7 ps | +45.1 ps | +40.6 ps |
+| Hold slack | no violation at SS or FF, both modes | +7.0 ps | +7.2 ps | +7.4 ps | +9.1 ps |
+| Lookup latency | at most 7 cycles | 7, 7, 7 | 7, 7, 7 | 7, 7, 7 | 7, 7, 7 |
+| Results per pipe | 4,500 per 1,000 cycles | 4,500 | 4,500 | 4,500 | 4,500 |
+| Port budgets | 250, 345, 275, 1,100 ps | met | met | met | met |
+| Placed instances | about 72,000 | 49,104 | 49,157 | 49,295 | 48,399 |
+| Outline | 1.6:1, fixed at RTL freeze | 250.128 x 156.330 um | unchanged | unchanged | unchanged |
+| Utilization, routed | \- | 64.9% | 64.9% | 64.9% | 64.9% |
+| SLVT share | at most 25% | 5.3% | 5.3% | 5.3% | 6.5% |
+| Power, workload | estimate | 223.14 mW | 223.27 mW | 223.27 mW | 246.48 mW |
+| Static IR drop | at most 2.5% per rail | 2.26%, 2.12% | 2.26%, 2.12% | 2.26%, 2.12% | 1.55%, 1.65% |
+| Banned instances | none after an ECO | 516 | 0 | 0 | 0 |
+| Cells retained | at least 95% | \- | 100.00% | 99.87% | \- |
+| Macros | fixed at their places | \- | 26 of 26 fixed | 26 of 26 fixed | 26 of 26 at the 1.45 GHz places |
+| Router DRC, whole die | none | 0 | 0 | 0 | 0 |
+| LVS | clean | clean | clean | clean | clean |
+| DRC deck | no error beyond a stock block's | clean, sampled | clean, sampled | clean, sampled | clean, sampled |
+| Coverage, lines and branches | 90% | 99.0%, 97.9% | same bench | 100%, 100% | 100%, 100% |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | same bench | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Register proof points | every one | 12,655 | 12,655 | 12,665 | 12,665 |
 
-Figures come from each level's sign-off report and the project's checks in the run of the first row. Setup slack is the functional mode's at SS (0.63 V, 100 C) and hold slack that at FF, where hold is worst, both with 5% OCV. Paths through the SRAMs rest on typical-only timing views, so those slacks and the IR figures (VDD, then VSS, with each SRAM at 4 mW) are estimates. Latency is given for hot, local cold and remote cold lookups. The port budgets (west requests, commit handshake, east results, AHB-Lite) are held by the sign-off's `sdc` and `slack` checks.
+Figures come from each level's sign-off report and the project's checks in the run of the first row: run r08 took the three released levels and run r12 all four from a clean clone through one `make signoff`, and r12 repeats r08's figures. The register proof's figures are those of run r09 and, for `tsu_1600`, of run r12. Setup slack is the functional mode's at SS (0.63 V, 100 C) and hold slack that at FF, where hold is worst, both with 5% OCV. Paths through the SRAMs rest on typical-only timing views, so those slacks, the power and the IR figures (VDD, then VSS) are estimates, with each SRAM at 4 mW (4.42 mW at 625 ps). Latency is given for hot, local cold and remote cold lookups. The port budgets (west requests, commit handshake, east results, AHB-Lite) are held by the sign-off's `sdc` and `slack` checks, at the same picoseconds for both clocks.
 
-The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, the top of its range. The outline (39,103 um2) was at 62.1% utilization after the floorplan and is 64.9% routed, and the sign-off's `frozen` check holds it on both ECOs. The banned cells of `tsu` are XOR2x1 and XNOR2x1. Retention is counted against the level before, so `tsu_eco` keeps 49,078 of the 49,078 standard cells of `tsu` (542 resized in place) and `tsu_eco2` keeps 49,069 of the 49,131 of `tsu_eco` (62 removed, 2 resized, 200 added). The DRC deck judges 84 of the die's 416 windows, and the markers of 13 rules that stock blocks break too are counted, not judged (doc/release.rst). The mutants are 30 over all modules and 20 more in control logic, and `tsu_eco2` runs release 1.1's patched bench.
+The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, the top of its range. The outline (39,103 um2) was at 62.1% utilization after the floorplan, and the sign-off's `frozen` check holds it on both ECOs and, with the ports, pins and pin order, on `tsu_1600` against `tsu_eco2`. `make grade-footprint` holds the grade's macros and M9 supply pins to the same DEF. The banned cells of `tsu` are XOR2x1 and XNOR2x1. Retention is counted against the level before, so `tsu_eco` keeps 49,078 of the 49,078 standard cells of `tsu` (542 resized in place) and `tsu_eco2` keeps 49,069 of the 49,131 of `tsu_eco` (62 removed, 2 resized, 200 added). `tsu_1600` is a new layout, so retention does not apply. The DRC deck judges 84 of the die's 416 windows, and the markers of 13 rules that stock blocks break too are counted, not judged (doc/release.rst). The mutants are 30 over all modules and 20 more in control logic, `tsu_eco2` runs release 1.1's patched bench, and `tsu_1600` runs the same bench with `clk` at 625 ps.
 
 ## Status
 
-Release 1.1 is signed off. It is the content of commit 700c126, and run r08 took all three levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each. `signoff run --release` then passed on all three configurations in the same clone, and nothing stands in signoff/pending. Release 1.0 is commit 83502af, signed off by run r07. Run r08 repeats its figures for `tsu` and `tsu_eco` exactly. Later commits change no input of the released layouts or of their sign-off configurations (doc/release.rst).
+Release 1.2 is signed off. It is the content of commit 1eec8dc, and run r12 took all four levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each, and then `signoff run signoff/tsu_1600.toml --release` passed on the recorded figures (commit 36e34f2). Nothing stands in signoff/pending. The grade has release 1.1's RTL with no change of its own, a grid strengthened below M9 where the drop peaked (run r11), and its own views, chain table and integration notes. Release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels keep their inputs, and run r12 repeats their figures (doc/release.rst).
 
-The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no test, and release 1.1 carries its change as a patch set in eco/ (RTL, testbench and model) that make applies to a copy.
+The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no test, and release 1.1 carries its change as a patch set in eco/ (RTL, testbench and model) that make applies to a copy. Release 1.2 takes that copy, with a folder for patches of its own (grade/) that is empty of patches.
 
-Since the release, `make register-proof` (run r09) proves every register's next state on all three routed netlists, the 132 that the sign-off's `rtl` check leaves to random cycles included. Known and left open:
+`make register-proof` proves every register's next state on all four routed netlists, the 132 that the sign-off's `rtl` check leaves to random cycles included. Known and left open:
 
 - The DRC deck covers a fifth of the die, and the rest is checked by the router's rules only.
 - The project's netlist proofs hold `scan_en` at 0, so scan mode rests on the scan shift simulation.
 - The equivalence check gave no answer on a netlist with a fault in a decoder cone, which the register proof finds.
-- One mutant of a second draw survives, because the interface allows what it changes.
+- The sign-off's mutant checks count two survivors that the locked bench cannot see: release 1.1's commit answer (second draw) and the grade's AHB settle counter. Simulations of the project's own kill both (`make commit-answer-sim-bad`, `make grade-ahb-sim-mutant`).
 - The layout has no spare cells, so any later change needs base layers.
 
 doc/release.rst lists every open item, and doc/verification.rst says what each proof covers. [runs/runs.rst](runs/runs.rst) lists every run with a record of what it decided.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocking, budgets, margins and both ECOs.
+- [doc/plan.rst](doc/plan.rst): the specification with floorplan, clocking, budgets, margins, both ECOs and the 1.6 GHz grade.
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome of every collision and reset.
 - [doc/integration.rst](doc/integration.rst): placing, powering, clocking and timing the block in the chip.
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them.
 - [doc/model_check.rst](doc/model_check.rst): model check of the commit protocol.
 - [doc/verification.rst](doc/verification.rst): reference model, testbench, netlist proofs and CI.
-- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, their sign-off, DRC sample and open items.
+- [doc/release.rst](doc/release.rst): releases 1.0, 1.1 and 1.2, their sign-off, DRC sample and open items.
 - [tools/README.rst](tools/README.rst): the tools, their versions and which one runs each step.
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the RTL checks and the layout side by side: the reference model, the sign-off command's function checks and the simulations on one side, and every level at full size through detailed routing with its gates, early checks, proofs and own checks on the other, ending with the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". From a clean clone of commit f5f2599 with an empty HOME it took 831 s (14 minutes) with a sign-off run beside it, and 628 s at commit 700c126, before the register proof was added, beside run r08's sign-off.
+The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check and scan shift. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 1eec8dc with an empty HOME in 2,203 s (37 minutes), run beside run r12's sign-off of the grade, which held four cores; the later commits change only documents and run records.
 
 | Target | What it does |
 |---|---|
@@ -70,9 +74,12 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the RT
 | `make route-report` | router DRC, overflow and slack at SS and FF on extracted parasitics |
 | `make kit`, `make eco`, `make eco-report` | the updated kit in `build/kit/`, the kit-update ECO in `build/tsu_eco/`, and its figures on the updated extraction rules |
 | `make eco2-sources`, `make eco2`, `make eco2-report` | release 1.1's patched sources in `build/tsu_eco2/src/`, its ECO in `build/tsu_eco2/`, and its figures |
-| `make checks`, `make eco-signoff-checks`, `make eco2-signoff-checks` | the project's checks of the targets that the sign-off command does not measure |
+| `make checks`, `make eco-signoff-checks`, `make eco2-signoff-checks`, `make grade-signoff-checks` | the project's checks of the targets that the sign-off command does not measure |
 | `make register-proof`, `make drc-count` | the register-by-register proof and the router's whole-die DRC count of every level |
-| `make views` | the hand-off views of all three designs in `build/views/`, with their checks |
+| `make grade-sources`, `make grade`, `make grade-report` | release 1.2's sources in `build/tsu_1600/src/`, the 1.6 GHz grade from synthesis to GDS in `build/tsu_1600/`, and its figures |
+| `make grade-equivalence`, `make grade-scan-sim`, `make grade-footprint` | the grade's netlist against its RTL, the scan shift through every chain, and its macros and M9 pins against the 1.45 GHz block |
+| `make grade-ahb-sim`, `make commit-answer-sim` | the AHB wait states at exactly 625 ps, and STATUS bit 3 after a commit and after each reset |
+| `make views` | the hand-off views of all four designs in `build/views/`, with their checks |
 | `make model` | both model checks of the commit protocol (outside CI, about two minutes) |
 | `make signoff` | every level from a clean build to GDS, its whole sign-off run, then the project's checks and simulations |
 
