@@ -40,13 +40,13 @@ test:
 	$(MAKE) -j1 test-levels
 
 test-function:
-	$(MAKE) -j1 model-selftest vectors-check function reset-sim counter-sim counter-sim-bad \
+	$(MAKE) -j1 model-selftest vectors-check function reset-sim reset-sim-bad counter-sim counter-sim-bad \
 		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad \
 		eco2-flags-sim eco2-flags-sim-bad grade-function grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
 		commit-answer-sim commit-answer-sim-bad
 
 test-layout:
-	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence scan-sim \
+	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence equivalence-bad scan-sim scan-sim-bad \
 		kit-check kit-check-bad eco eco-gate eco-early eco-equivalence eco-checks eco-checks-bad \
 		eco2 eco2-gate eco2-early eco2-equivalence eco2-frozen-check eco2-frozen-check-bad eco2-checks \
 		eco2-scan-sim register-proof-bad

@@ -492,8 +492,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``model-selftest``, ``vectors-check``
    * - The sign-off command's lock, design, bench, coverage and mutant checks on the RTL
      - ``function``
-   * - Four-state reset simulation, and counter saturation with its bad case
-     - ``reset-sim``, ``counter-sim``, ``counter-sim-bad``
+   * - Four-state reset simulation and counter saturation, each with its bad case
+     - ``reset-sim``, ``reset-sim-bad``, ``counter-sim``, ``counter-sim-bad``
    * - Release 1.1: the patched model's self-test and the sign-off command's function checks on the patched design
      - ``eco2-model-selftest``, ``eco2-function``
    * - Release 1.1: the extra simulator runs ("Runs outside the sign-off") with their bad cases
@@ -514,8 +514,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``early``
    * - The full-size design from RTL through detailed routing and the GDS, and the route gate
      - ``finish``, ``route-gate``
-   * - The routed netlist proved equal to the RTL, and the scan shift through every chain
-     - ``equivalence``, ``scan-sim``
+   * - The routed netlist proved equal to the RTL, and the scan shift through every chain, each with its bad case
+     - ``equivalence``, ``equivalence-bad``, ``scan-sim``, ``scan-sim-bad``
    * - The check that the updated kit's capacitance and banned cells took
      - ``kit-check``, ``kit-check-bad``
    * - Kit-update ECO at full size through detailed routing with its route gate, the early checks on its placed database, the equivalence check of its netlist and its own checks
@@ -551,4 +551,4 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
    * - Bad inputs of the pictures, then the hand-off views of all four designs with their checks
      - ``pictures-bad``, ``views``, ``views-check-bad``
 
-The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. ``reset-sim-bad``, ``scan-sim-bad`` and ``equivalence-bad`` are make targets of their own and are not part of CI. The README gives the time that CI takes.
+The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. The README gives the time that CI takes.
