@@ -33,7 +33,7 @@ Contents
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 1eec8dc (run r12) rebuilt all four levels and ran the sign-off command and the project's own checks and simulations on each. All four end SIGNOFF PASS, every own check passes, and the figures of the three released levels repeat those of run r08. The recorded rows were committed there (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release`` then passed in the same clone, with ``record`` compared to them. The grade's figures come from its sign-off report and from ``make grade-signoff-checks``, ``make register-proof`` and ``make drc-count`` in that run.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 1eec8dc (run r12) rebuilt all four levels and ran the sign-off command and the project's own checks and simulations on each. All four end SIGNOFF PASS, every own check passes, and the figures of the three released levels repeat those of run r08. The recorded rows were committed there (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release`` then passed in the same clone, with ``record`` compared to them. The grade's figures come from its sign-off report and from ``make grade-signoff-checks``, ``make register-proof`` and ``make drc-count`` in that run. Run r13 repeated ``make signoff`` from a clean clone of commit 43aedfc on a replaced machine, and all four levels passed again with every recorded figure unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -124,3 +124,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 64.9%
      - r12_grade_signoff.rst
+   * - r13
+     - sign-off of all four levels from a clean clone of 43aedfc on a replaced machine (``make signoff``): SIGNOFF PASS on each, every recorded figure repeated
+     - +40.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 64.9%
+     - r13_replaced_machine.rst

@@ -39,7 +39,7 @@ The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, t
 
 ## Status
 
-Release 1.2 is signed off. It is the content of commit 1eec8dc, and run r12 took all four levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each, and then `signoff run signoff/tsu_1600.toml --release` passed on the recorded figures (commit 36e34f2). Nothing stands in signoff/pending. The grade has release 1.1's RTL with no change of its own, a grid strengthened below M9 where the drop peaked (run r11), and its own views, chain table and integration notes. Release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels keep their inputs, and run r12 repeats their figures (doc/release.rst).
+Release 1.2 is signed off. It is the content of commit 1eec8dc, and run r12 took all four levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each, and then `signoff run signoff/tsu_1600.toml --release` passed on the recorded figures (commit 36e34f2). Nothing stands in signoff/pending. The grade has release 1.1's RTL with no change of its own, a grid strengthened below M9 where the drop peaked (run r11), and its own views, chain table and integration notes. Run r13 repeated the whole sign-off on a replaced machine from a clean clone of 43aedfc, and every recorded figure came out the same. Release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels keep their inputs, and run r12 repeats their figures (doc/release.rst).
 
 The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no test, and release 1.1 carries its change as a patch set in eco/ (RTL, testbench and model) that make applies to a copy. Release 1.2 takes that copy, with a folder for patches of its own (grade/) that is empty of patches.
 
@@ -66,7 +66,7 @@ doc/release.rst lists every open item, and doc/verification.rst says what each p
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check and scan shift. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 1eec8dc with an empty HOME in 2,203 s (37 minutes), run beside run r12's sign-off of the grade, which held four cores; the later commits change only documents and run records.
+The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check and scan shift. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 5ab16e3 with an empty HOME in 1,010 s (17 minutes), beside run r13's sign-off, which held four cores. On the machine of run r12 it took 2,203 s.
 
 | Target | What it does |
 |---|---|
