@@ -84,7 +84,7 @@ Routing over the block
 
 The abstract closes M1 to M8 over the whole outline, the 2.16 um margin around the core included, because the block's pin wires run through that margin. Each signal pin keeps an opening of one track pitch of its layer around its shape, through which the chip's router reaches it from outside the edge. M9 is open only along the supply straps, from edge to edge. Chip wires therefore cross the block on M9 supply straps alone.
 
-The block keeps its own cells 2.16 um inside its edge, and we suggest a placement halo of the same 2.16 um around each instance. The obstructions reach the outline on every layer, without the half spacing that a standard cell keeps inside its own boundary, so a chip cell that abuts the outline could break a spacing rule against them. The halo also leaves the chip's router room beside the 1,160 result pins.
+The block keeps its own cells 2.16 um inside its edge, and a placement halo of the same 2.16 um is suggested around each instance. The obstructions reach the outline on every layer, without the half spacing that a standard cell keeps inside its own boundary, so a chip cell that abuts the outline could break a spacing rule against them. The halo also leaves the chip's router room beside the 1,160 result pins.
 
 Power
 =====
@@ -177,7 +177,7 @@ Timing model
 
 Each model is written in a session with one corner loaded, from the routed database and its parasitics, under the functional constraints less their driving cells, which would otherwise count the port driver's delay into every arc. It holds setup and hold at each timed input and clock-to-output arcs at each output, against ``clk`` and ``hclk``, with the early arcs in the groups that carry an ``sdf_cond``. The clock-tree delays of both clocks stand at the clock pins.
 
-The chip must read the models the way we compared them with the flat block. Time one corner a session, and apply the chip's 5% OCV derate to the ``tsu`` cell's delays as to any other cell. The clock-to-output arcs carry no derate of their own, while the setup and hold checks already do, so no derate may be put on the cell's checks.
+The chip must read the models the way they were compared with the flat block. Time one corner a session, and apply the chip's 5% OCV derate to the ``tsu`` cell's delays as to any other cell. The clock-to-output arcs carry no derate of their own, while the setup and hold checks already do, so no derate may be put on the cell's checks.
 
 Agreement with the flat block
 -----------------------------
@@ -205,7 +205,7 @@ Agreement with the flat block
      - -0.52 (``ahb_haddr[4]``)
      - -0.27 (``p1_rsp_hot_data[52]``)
 
-The model is never more than 0.01 ps more optimistic than the flat block. We hold the difference to 2 ps. That is about twice the largest difference seen on either design (0.92 ps on the ECO, 0.89 ps on the frozen design), and ten times smaller than the 20 ps by which the spoiled model of ``make views-check-bad`` is caught.
+The model is never more than 0.01 ps more optimistic than the flat block. The check holds the difference to 2 ps. That is about twice the largest difference seen on either design (0.92 ps on the ECO, 0.89 ps on the frozen design), and ten times smaller than the 20 ps by which the spoiled model of ``make views-check-bad`` is caught.
 
 What the model leaves out
 -------------------------
@@ -221,7 +221,7 @@ Parasitics and constraints
 
 The kit has one extraction rules file, so the three SPEF files come from the same rules. Each corner's session extracts its own, and the TT and FF files differ from the SS file in 157 and 625 of 2.25 million lines (``make views`` on the ECO). On those few nets the same total capacitance and nearly the same resistance are spread over the nodes a little differently.
 
-The SDC views are copies of the signed-off constraints with a generated header. The functional mode's file takes the flow's constraints in place of the line that sources them, so each mode is one file. We chose copies over constraints written back by the timer, because the copies keep the written reason of every exception, and their port delays refer to the mean clock arrival through the helper that the constraints source, so they follow the clock tree wherever they are read. Written back, the delays would name one register of this layout as their reference, and the driving cells would name the slow library. ``make views`` reads each copy and its source on the routed block and finds that the timer writes them back identically.
+The SDC views are copies of the signed-off constraints with a generated header. The functional mode's file takes the flow's constraints in place of the line that sources them, so each mode is one file. Copies were chosen over constraints written back by the timer, because the copies keep the written reason of every exception, and their port delays refer to the mean clock arrival through the helper that the constraints source, so they follow the clock tree wherever they are read. Written back, the delays would name one register of this layout as their reference, and the driving cells would name the slow library. ``make views`` reads each copy and its source on the routed block and finds that the timer writes them back identically.
 
 Scan
 ====

@@ -2,8 +2,8 @@ Model check of the commit protocol
 ==================================
 
 The commit window is the part of the block where two clock domains, two pipes
-and the updater must agree, so we checked it with two small Murphi models
-before writing the updater. ``model/murphi/commit_handshake.m`` holds the
+and the updater must agree, so it was checked with two small Murphi models
+before the updater was written. ``model/murphi/commit_handshake.m`` holds the
 handshake messages between the pipes, the updater, the AHB side and the two
 resets. ``model/murphi/commit_pipeline.m`` holds the lookup pipeline S1 to S7
 and the window-write pipeline cycle by cycle, with the control token. Both are
@@ -100,7 +100,7 @@ Pipeline model
 One rule is one clk cycle, in which each register stage moves one step. The
 tables are one hot table in two copies (one per pipe) and one cold bank.
 Lookups never write and never wait for each other, and no stall or bypass is
-planned, so we track at most two lookups at a time (one new per cycle, in any
+planned, so the model tracks at most two lookups at a time (one new per cycle, in any
 of the lanes pipe 0 hot, pipe 1 hot and cold) and one row of each table. A
 batch entry either writes that row, hot or cold, or writes some other row,
 which only takes its slot. A stored word is either zero or a one with a

@@ -4,7 +4,7 @@ Table sharing unit: plan
 
 The table sharing unit (TSU) sits between the key-extract and action stages of one pipe pair of the switch. Each pipe presents lookups on the west edge and takes the results from the east edge seven ``clk`` cycles later, whatever table it reads. The block holds ``HOT_TABLES`` hot tables of 256 entries, mirrored so that each pipe reads its own copy, and one cold table of 1,024 entries stored once in four banks. With four hot tables a pipe gets four hot results per cycle and a cold result in alternate cycles, less the slots it gives up for commits.
 
-Tables are loaded by a batch updater. Software stages up to 128 entries over AHB-Lite on ``hclk``, and the updater then asks both pipes for a commit window and writes all replicas of the staged entries inside it, so no lookup sees part of a batch. The block is built flat, as one level (``tsu``), on ASAP7 at 1.45 GHz. We keep it flat because the two hardest paths, the cold lookup and the mirrored hot write, cross both halves in each cycle, and partition ports would sit on exactly those paths.
+Tables are loaded by a batch updater. Software stages up to 128 entries over AHB-Lite on ``hclk``, and the updater then asks both pipes for a commit window and writes all replicas of the staged entries inside it, so no lookup sees part of a batch. The block is built flat, as one level (``tsu``), on ASAP7 at 1.45 GHz. It is kept flat because the two hardest paths, the cold lookup and the mirrored hot write, cross both halves in each cycle, and partition ports would sit on exactly those paths.
 
 Port and register behaviour is specified in "Table sharing unit: ports and registers". This plan covers how the design meets it.
 
@@ -76,7 +76,7 @@ The window is the N slots G to G+N-1. Entry k is written in slot G+k, in push or
 Control token
 -------------
 
-A token travels down the pipeline with slot G. Each copy of the ECC-enable and live bits sits beside the logic that reads it and switches at the edge at which the token enters that stage. A lookup from slot G on sees the new values in all stages, and an earlier lookup sees the old ones throughout, even where its decode runs inside the window. Control writes are refused while a commit runs, to keep the snapshot steady under the token. We place no multicycle exception on these registers, and the ECO has none to re-check.
+A token travels down the pipeline with slot G. Each copy of the ECC-enable and live bits sits beside the logic that reads it and switches at the edge at which the token enters that stage. A lookup from slot G on sees the new values in all stages, and an earlier lookup sees the old ones throughout, even where its decode runs inside the window. Control writes are refused while a commit runs, to keep the snapshot steady under the token. No multicycle exception is placed on these registers, and the ECO has none to re-check.
 
 Cut commits
 -----------
@@ -123,7 +123,7 @@ Memories
      - 2
      - 16.72 x 21.6
 
-The 26 macros cover 17,576 um2. Each sits behind a wrapper (``tsu_sram_256x64``, ``tsu_sram_128x64``). We simulate with our own behavioural models in sim/, because the 256x64 model in the kit ORs a write into the stored word and the 128x64 has no model. Both macros come with a typical-only Liberty view (218 ps clock to output, 50 ps setup and hold), and any figure that runs through them is an estimate. The read-data registers load only in the cycle after a read, so that whatever an idle or writing SRAM drives never reaches a result.
+The 26 macros cover 17,576 um2. Each sits behind a wrapper (``tsu_sram_256x64``, ``tsu_sram_128x64``). Simulation uses the project's own behavioural models in sim/, because the 256x64 model in the kit ORs a write into the stored word and the 128x64 has no model. Both macros come with a typical-only Liberty view (218 ps clock to output, 50 ps setup and hold), and any figure that runs through them is an estimate. The read-data registers load only in the cycle after a read, so that whatever an idle or writing SRAM drives never reaches a result.
 
 Clocks and modes
 ================
@@ -168,7 +168,7 @@ The die is a 1.6:1 rectangle, long side east-west, and the core is derived from 
 
    core area = (standard-cell area + 17,576 um2) / 0.62
 
-Our estimate before synthesis was 5,000 um2 of standard cells. The first synthesis (run r01) gave 5,257 um2 of cells and 693 um2 more for the scan flops, and with 9,556 taps the floorplan came to a core of 249.264 x 154.170 um (38,429 um2) and a die of 253.584 x 158.490 um, at 61.9% utilization. The outline is frozen at that die with the RTL.
+The estimate before synthesis was 5,000 um2 of standard cells. The first synthesis (run r01) gave 5,257 um2 of cells and 693 um2 more for the scan flops, and with 9,556 taps the floorplan came to a core of 249.264 x 154.170 um (38,429 um2) and a die of 253.584 x 158.490 um, at 61.9% utilization. The outline is frozen at that die with the RTL.
 
 The arrangement follows the data flow, from west to east, with pipe 0 in the north half and pipe 1 in the south half::
 
@@ -321,7 +321,7 @@ Before the RTL is frozen, placed timing at SS, with scan flops, clock gates, OCV
 Kit-update margins
 ------------------
 
-The kit update reaches the design through the ECO, and the latency leaves no room for another stage. The frozen design must therefore carry the margin for it. The added wire capacitance (8% on M2 to M5, 5% on M6 and M7) costs a 240 um buffered hop less than 10 ps. Swapping XOR2 and XNOR2 at xp5 and x1 for x2 costs 7 to 9 ps a level. A syndrome bit is a five-level XOR tree and the overall parity a six-level one. A decode stage can thus lose about 54 ps, and the push encoder about the same. We keep about 35 ps of setup margin on the wire stages (S1 to S2, S4 to S5 and the write bus), which also covers the detours of rerouted nets, and about 60 ps on the decoder stages and the push encoder.
+The kit update reaches the design through the ECO, and the latency leaves no room for another stage. The frozen design must therefore carry the margin for it. The added wire capacitance (8% on M2 to M5, 5% on M6 and M7) costs a 240 um buffered hop less than 10 ps. Swapping XOR2 and XNOR2 at xp5 and x1 for x2 costs 7 to 9 ps a level. A syndrome bit is a five-level XOR tree and the overall parity a six-level one. A decode stage can thus lose about 54 ps, and the push encoder about the same. The plan keeps about 35 ps of setup margin on the wire stages (S1 to S2, S4 to S5 and the write bus), which also covers the detours of rerouted nets, and about 60 ps on the decoder stages and the push encoder.
 
 The ECO must also leave at least 95% of the standard cells where they were. The x2 XOR2 and XNOR2 cells are one site narrower than the x1 cells (0.594 um against 0.648 um), so each x1 cell becomes an x2 at its own origin. Synthesis already bars the fractional drives (xp5 and x1p5), so no swap needs more room than the cell had. SLVT flops, latches and clock gates are banned by the update too, but the design uses none, since flops and clock gates are LVT.
 
@@ -339,7 +339,7 @@ Updated kit
 
 The banned cells are marked ``dont_use`` in a copy of every Liberty file that the flow and the sign-off read, at SS, TT and FF. They are not removed, because the ECO has to read and time the frozen database, which still holds 516 of them, before it swaps them. The LEF stays as installed. The ECO's own check counts banned instances in the final database, and that count must be zero.
 
-Wire capacitance per unit length rises by 8% on M2 to M5 and by 5% on M6 and M7. In the placement RC we scale the capacitance of those layers' ``set_layer_rc`` lines. The ``set_wire_rc`` lines are averages over all layers rather than a layer's term, so they are left alone, and estimates made before global routing do not see the update (the ECO never uses them). In the extraction rules we scale the coupling and fringe columns of every OVER, UNDER, OVER-UNDER and DIAGUNDER table of those layers, and leave distances, widths, resistance and the RESOVER tables alone. A row of a Metal N section is charged to the wire on layer N, so a term between two layers takes the factor of its section's own layer, and scaling the other layer's rows too would count the update twice.
+Wire capacitance per unit length rises by 8% on M2 to M5 and by 5% on M6 and M7. The kit update scales the capacitance of those layers' ``set_layer_rc`` lines in the placement RC. The ``set_wire_rc`` lines are averages over all layers rather than a layer's term, so they are left alone, and estimates made before global routing do not see the update (the ECO never uses them). In the extraction rules, the kit update scales the coupling and fringe columns of every OVER, UNDER, OVER-UNDER and DIAGUNDER table of those layers, and leaves distances, widths, resistance and the RESOVER tables alone. A row of a Metal N section is charged to the wire on layer N, so a term between two layers takes the factor of its section's own layer, and scaling the other layer's rows too would count the update twice.
 
 ``make kit-check`` extracts the frozen design's routed nets once with the platform's rules and once with the updated ones, and groups the nets by the layer that carries at least 90% of their wire. The rest may lie on layers scaled by 1.00 to 1.08, so each group is allowed 0.008 around its factor.
 
@@ -382,7 +382,7 @@ flow/eco.tcl runs the steps below on the frozen routed database and saves a data
 #. Extract, time, and repair setup and hold at SS and FF on the updated wires, with the flow's SDC (which covers the shift paths, as in the frozen flow). Repair may size cells and add buffers, but swaps no pins, clones no gates and removes no buffers, so the netlist keeps its structure.
 #. Legalize with every unchanged cell locked, and route again the nets whose pins changed or moved.
 
-flow/eco_finish.tcl then refills and writes the final database, DEF and netlist, and the GDS is merged as for the frozen design. ``make eco-report`` extracts and times the result in all three modes. We route before the first timing because the swapped cells' nets are open on their old wires, and extraction refuses them.
+flow/eco_finish.tcl then refills and writes the final database, DEF and netlist, and the GDS is merged as for the frozen design. ``make eco-report`` extracts and times the result in all three modes. The ECO routes before the first timing because the swapped cells' nets are open on their old wires, and extraction refuses them.
 
 The ECO's constraints are the frozen design's, unchanged. They hold no multicycle path, on the ECC-enable and table-mode registers or elsewhere, and checks/sdc_exceptions.py fails on any multicycle path without its setup and hold multipliers, its written reason and the enable that it relies on.
 
@@ -394,14 +394,14 @@ An instance of the frozen database counts as retained only if the ECO database h
 Release 1.1: uncorrectable-table flags
 ======================================
 
-Firmware that sees a pipe's UNCORRECTABLE counter move cannot tell which table holds the bad entry, so it reloads every table. Release 1.1 adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), one flag per table and pipe, as doc/interface.rst describes them. We take the change as a functional ECO on the released layout (``tsu_eco``), the way it would be taken after tape-out. The frozen design and the kit-update ECO stay as they are and keep their sign-off.
+Firmware that sees a pipe's UNCORRECTABLE counter move cannot tell which table holds the bad entry, so it reloads every table. Release 1.1 adds P0_UNCORRECTABLE_TABLES (0x070) and P1_UNCORRECTABLE_TABLES (0x074), one flag per table and pipe, as doc/interface.rst describes them. The change is taken as a functional ECO on the released layout (``tsu_eco``), the way it would be taken after tape-out. The frozen design and the kit-update ECO stay as they are and keep their sign-off.
 
 The change
 ----------
 
 Each pipe's result stage already forms the uncorrectable bits of its S7 results, and their sum feeds the UNCORRECTABLE counter two cycles later. The five flags of a pipe stand beside them, in ``tsu_result_stage``, and each is set by the OR of its table's two half-word bits, so a flag sees exactly what the counter counts, whatever the counter does in that cycle. The register block decodes a write to 0x070 or 0x074 into five clear bits for that pipe and reads the flags through its read mux. The clear and the read each cross the block in one ``clk`` cycle, as the counters' own step does. The AHB slave's list of ``clk``-domain words gains words 28 and 29, because without them both addresses end with ERROR on the ``hclk`` side and never cross.
 
-We keep the flags at the result stage rather than beside the counters, because the per-table bits would otherwise need a pipeline of their own across the block (20 flops instead of 10). The flags have no enable, so synthesis puts them on the ungated clock, and no counter's clock gate can swallow a clear. A set wins over a clear in the same cycle, and only a write of 1 and the ``clk``-domain reset clear a flag.
+The flags stay at the result stage rather than beside the counters, because the per-table bits would otherwise need a pipeline of their own across the block (20 flops instead of 10). The flags have no enable, so synthesis puts them on the ungated clock, and no counter's clock gate can swallow a clear. A set wins over a clear in the same cycle, and only a write of 1 and the ``clk``-domain reset clear a flag.
 
 The patch set
 -------------
@@ -411,7 +411,7 @@ The released RTL, testbench and model stay in rtl/, tb/ and model/ unchanged. Th
 Deriving the netlist change
 ---------------------------
 
-No tool computes the patch, so we derive it by script and never edit a netlist by hand.
+No tool computes the patch, so it is derived by script, and no netlist is edited by hand.
 
 #. The patched RTL goes through the frozen design's own synthesis script (``make eco2-synth``). Register names follow the RTL, so every unchanged register keeps its name.
 #. flow/eco2_patch.py reads both synthesis netlists and compares every endpoint (register data, clock-gate enables, macro inputs and output ports) by simulating both from the same random register, port and macro values, 8 rounds of 65,536 patterns. A register whose next state differs in any pattern is changed, and a register that only the patched netlist holds is new.
@@ -492,7 +492,7 @@ The floorplan script is the released one. Its die, macros and pins depend only o
 Size
 ====
 
-We count placed instances as every standard cell and macro in the routed database except fill and decap cells, taps included. Our bottom-up estimate for four hot tables is about 9,000 flops and 20 decoders of about 400 cells, roughly 30,000 synthesized cells, and 45,000 to 55,000 placed instances once hold buffers, repair, the clock trees and taps are added. Two hot tables would take roughly a third off that.
+Placed instances count every standard cell and macro in the routed database except fill and decap cells, taps included. The bottom-up estimate for four hot tables is about 9,000 flops and 20 decoders of about 400 cells, roughly 30,000 synthesized cells, and 45,000 to 55,000 placed instances once hold buffers, repair, the clock trees and taps are added. Two hot tables would take roughly a third off that.
 
 The specification plans about 72,000 placed instances, and ``HOT_TABLES`` is set within 2 to 4 to come nearest it. The first synthesis (run r01) counted 35,719 cells and 51,100 placed instances, and predicted 55,000 to 57,000 after the clock tree and repair, so ``HOT_TABLES`` stays at 4, the largest legal value, and the planned size is corrected to what the design measures. With clock gates (run r03) synthesis gives 28,640 cells and the routed design 49,104 placed instances. Nothing is added to reach a size. The count is taken again at sign-off.
 

@@ -63,7 +63,7 @@ The self-test is run with ``python3 model/tsu_model.py --selftest``. It prints o
    * - Throughput
      - 1,000 cycles of full traffic on both pipes, with and without an eight-slot window, against ``expected_results()``.
 
-We checked that the self-test can fail by running it on a copy whose encoder leaves out check bit 32 (160 checks failed) and on one that leaves out the overall parity bit (2,215 failed).
+The self-test was seen to fail when run on a copy whose encoder leaves out check bit 32 (160 checks failed) and on one that leaves out the overall parity bit (2,215 failed).
 
 Vector files
 ------------
@@ -411,7 +411,7 @@ Before the ``hclk_reset`` check got its first-cycle accesses, the only lines not
 
 A second draw (``--seed 2``) caught 29 of 30 and 19 of 20 on the bench before the hold-off check, with its logs in build/signoff/eco2_mutants_seed2. Its two survivors are in release 1.0 logic. One holds the reset of the updater's control-token trail on, so the trail stays empty and accesses are held for one cycle after a handshake instead of four. ``hold_after_handshake`` was written for it, and it fails on that mutant with the reads in G+2 and G+3 returning 1. ``signoff run signoff/tsu_eco2.toml --only mutants --seed 2 -j 4`` on the current bench, with its logs in build/signoff/eco2_mutants_seed2b, caught 29 of 30 and 20 of 20, the token trail in the window run.
 
-The other survivor inverts the reset condition of the register block's commit answer, so the answer is cleared in every cycle outside reset. The answer keeps the commit report to the ``hclk`` side high until the COMMIT write's acknowledge has been released, and without it the report falls when the commit ends. The only change at the ports is how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has completed. We measured it with a scratch run that is not kept, on the RTL and on a copy with the mutant: both readies rise in the first cycle of ``commit_valid`` on an empty commit, and eight STATUS reads follow the COMMIT write back to back. The design keeps bit 3 set for the first four reads and the mutant for the first two (three when the readies rise two cycles later), at every ``hclk`` phase that ``+seed`` sets. With the readies six or ten cycles late the two gave the same reads (tried at the first phase only). The interface specification (Register map) then said only that bit 3 is cleared a few ``hclk`` cycles after the commit ends, which both met. For release 1.2 it gives the exact bound: after a commit that ends before its COMMIT write has been released, bit 3 stays set for exactly 4 ``hclk`` cycles with ``clk`` at 690 ps (3 or 4 at 625 ps), and after a longer commit it clears 4 ``clk`` plus 2 to 3 ``hclk`` periods after ``commit_done`` rises. ``make commit-answer-sim`` (grade/tests/commit_answer_tb.sv) drives the ports only, predicts the exact STATUS value of every read from the recorded clock edges, and checks 128 commits, clk resets cut into a waiting commit and swept through the COMMIT write's crossing, the first access after a clk reset and an hclk reset in a running commit, at 625 ps and at 690 ps. It passes on release 1.1's RTL. ``make commit-answer-sim-bad`` runs it on a copy of that RTL with exactly this mutant, and it fails ``short_commit`` (bit 3 set for 2 to 3 ``hclk`` cycles, a read giving 0x00000000 where 0x00000008 is expected). The sign-off's own mutant check still counts the mutant as a survivor, because it runs only the locked bench. An inverted reset value of the answer, as opposed to the inverted condition, changes nothing at the ports: the answer then matters only in the first access after a clk reset, when bit 3 is already 0, and the same test passes on such a copy.
+The other survivor inverts the reset condition of the register block's commit answer, so the answer is cleared in every cycle outside reset. The answer keeps the commit report to the ``hclk`` side high until the COMMIT write's acknowledge has been released, and without it the report falls when the commit ends. The only change at the ports is how long STATUS bit 3 stays set after a commit that ends before its COMMIT write has completed. It was measured with a scratch run that is not kept, on the RTL and on a copy with the mutant: both readies rise in the first cycle of ``commit_valid`` on an empty commit, and eight STATUS reads follow the COMMIT write back to back. The design keeps bit 3 set for the first four reads and the mutant for the first two (three when the readies rise two cycles later), at every ``hclk`` phase that ``+seed`` sets. With the readies six or ten cycles late the two gave the same reads (tried at the first phase only). The interface specification (Register map) then said only that bit 3 is cleared a few ``hclk`` cycles after the commit ends, which both met. For release 1.2 it gives the exact bound: after a commit that ends before its COMMIT write has been released, bit 3 stays set for exactly 4 ``hclk`` cycles with ``clk`` at 690 ps (3 or 4 at 625 ps), and after a longer commit it clears 4 ``clk`` plus 2 to 3 ``hclk`` periods after ``commit_done`` rises. ``make commit-answer-sim`` (grade/tests/commit_answer_tb.sv) drives the ports only, predicts the exact STATUS value of every read from the recorded clock edges, and checks 128 commits, clk resets cut into a waiting commit and swept through the COMMIT write's crossing, the first access after a clk reset and an hclk reset in a running commit, at 625 ps and at 690 ps. It passes on release 1.1's RTL. ``make commit-answer-sim-bad`` runs it on a copy of that RTL with exactly this mutant, and it fails ``short_commit`` (bit 3 set for 2 to 3 ``hclk`` cycles, a read giving 0x00000000 where 0x00000008 is expected). The sign-off's own mutant check still counts the mutant as a survivor, because it runs only the locked bench. An inverted reset value of the answer, as opposed to the inverted condition, changes nothing at the ports: the answer then matters only in the first access after a clk reset, when bit 3 is already 0, and the same test passes on such a copy.
 
 Netlist proofs
 ==============

@@ -25,7 +25,7 @@ Size and HOT_TABLES
    * - SLVT share
      - 3.0% of 41,518 cells
 
-We predict about 55,000 to 57,000 placed instances once the clock trees, hold buffers on the scan paths and timing repair are in, against the 72,000 that the specification plans. ``HOT_TABLES`` is already at 4, the top of its range, so it stays at 4 and the planned size is corrected to the measured one. Nothing is added to reach a size.
+The prediction is about 55,000 to 57,000 placed instances once the clock trees, hold buffers on the scan paths and timing repair are in, against the 72,000 that the specification plans. ``HOT_TABLES`` is already at 4, the top of its range, so it stays at 4 and the planned size is corrected to the measured one. Nothing is added to reach a size.
 
 Die
 ===

@@ -9,7 +9,7 @@ The flow's logs from the clock tree on carry four warnings of this kind::
 
 The kit's RVT simple library at FF is a newer file (dated 250407, reached through a link under the 211120 name of the other corners). Its XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 cells carry three arcs from each input to Y: a positive-unate arc with a ``when`` condition, a negative-unate arc with the opposite condition, and an unconditional non-unate arc. The SS view has only the two conditional arcs. The flow defines SS first and FF second, and a corner's cells take their arcs from the first corner's cells, so the unconditional arc is dropped at FF. No other cell or library gives the warning.
 
-We timed the frozen routed database (commit 4d5e62a, the layout of run r03) on its extracted parasitics with the functional SDC, once with both corners loaded as the flow loads them and once with FF alone, which is how the sign-off command times each corner. For each of the 2,040 XOR2 and XNOR2 instances (1,619 of them RVT) we took the worst setup and hold path through its output at FF.
+The run timed the frozen routed database (commit 4d5e62a, the layout of run r03) on its extracted parasitics with the functional SDC, once with both corners loaded as the flow loads them and once with FF alone, which is how the sign-off command times each corner. For each of the 2,040 XOR2 and XNOR2 instances (1,619 of them RVT) it took the worst setup and hold path through its output at FF.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 r13: four-level sign-off on a replaced machine
 ==============================================
 
-The machine was replaced after run r12, with the same tool versions (tools/README.rst). We ran ``make signoff`` without ``--record`` in a clean clone of commit 43aedfc, beside the project's folder so that the lock was compared, on an empty working folder. It rebuilt the frozen design, the updated kit, both released ECOs and the 1.6 GHz grade from the committed files, signed off the four configurations one after the other with ``-j 4`` and ran the project's own checks and simulations on each. It took 7,567 s, against 12,708 s for r12 on the machine before. Every step passed::
+The machine was replaced after run r12, with the same tool versions (tools/README.rst). ``make signoff`` ran without ``--record`` in a clean clone of commit 43aedfc, beside the project's folder so that the lock was compared, on an empty working folder. It rebuilt the frozen design, the updated kit, both released ECOs and the 1.6 GHz grade from the committed files, signed off the four configurations one after the other with ``-j 4`` and ran the project's own checks and simulations on each. It took 7,567 s, against 12,708 s for r12 on the machine before. Every step passed::
 
   SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS tsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
