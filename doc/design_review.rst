@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below is a case that failed on the plan as it stood. The table gives the fix now in the specification and the test or run that covers it. Tests are runs of the top-level testbench (doc/verification.rst) unless another check is named.
+The plan's review was made before design work, from the requirements and the plan alone. Each finding below is a case that failed on the plan as it stood. The table gives the fix now in the specification and the test or run that covers it. Tests are runs of the top-level testbench (doc/verification.rst) unless another check is named.
 
 First review
 ============
