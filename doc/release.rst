@@ -33,7 +33,7 @@ Contents
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 1eec8dc (run r12) rebuilt all four levels and ran the sign-off command and the project's own checks and simulations on each. All four end SIGNOFF PASS, every own check passes, and the figures of the three released levels repeat those of run r08. The recorded rows were committed there (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release`` then passed in the same clone, with ``record`` compared to them. The grade's figures come from its sign-off report and from ``make grade-signoff-checks``, ``make register-proof`` and ``make drc-count`` in that run. Run r13 repeated ``make signoff`` from a clean clone of commit 43aedfc on a replaced machine, and all four levels passed again with every recorded figure unchanged.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 1eec8dc (run r12) rebuilt all four levels and ran the sign-off command and the project's own checks and simulations on each. All four end SIGNOFF PASS, every own check passes, and the figures of the three released levels repeat those of run r08. The recorded rows were committed there (commit 36e34f2), and ``signoff run signoff/tsu_1600.toml --release`` then passed in the same clone, with ``record`` compared to them. The grade's figures come from its sign-off report and from ``make grade-signoff-checks``, ``make register-proof`` and ``make drc-count`` in that run. Run r13 repeated ``make signoff`` from a clean clone of commit 43aedfc on a replaced machine, and all four levels passed again with every recorded figure unchanged. Run r14 passed ``signoff run signoff/tsu_1600.toml --release`` again on commit 71bb4ec, on run r13's layout.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ Known to be open
 
 * The grade's power and drop rest on the SRAMs' typical-only views and the 4.42 mW figure, like the other levels'. Its drop, 1.55% on VDD and 1.65% on VSS, leaves the chip 0.95% and 0.85% down to the block's pins at about 352 mA a rail.
 * The sign-off's mutant check still counts both survivors above, because it runs only the locked bench.
-* The DRC deck judges 84 of 416 windows on the grade as on the other levels, with 55,935 markers of the 13 unjudged stock rules in them.
+* The DRC deck judges 84 of 416 windows on the grade as on the other levels, with 55,935 markers of 12 stock rules in them, counted and not judged. The released levels show 13 such rules; the grade's windows hold no marker of GATE.S.1 (run r12's report, repeated by r14).
 * Of release 1.1's open items below, these hold for the grade too: the DRC sample, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and no spare cells. The flag paths are no longer the worst at 625 ps (+97.4 ps at SS in the flow's last report, where the whole design has +40.2 ps). The grade's chains are 630 and 629 flops long (doc/integration.rst).
 
 Release 1.1

@@ -133,3 +133,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 64.9%
      - r13_replaced_machine.rst
+   * - r14
+     - the grade's ``--release`` pass repeated on commit 71bb4ec, on run r13's layout: SIGNOFF PASS, record 20 of 20
+     - +40.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 64.9%
+     - r14_release_repeat.rst

@@ -35,11 +35,11 @@ The picture is the frozen design's final layout (`make floorplan-picture`), with
 
 Figures come from each level's sign-off report and the project's checks in the run of the first row: run r08 took the three released levels and run r12 all four from a clean clone through one `make signoff`, and r12 repeats r08's figures. The register proof's figures are those of run r09 and, for `tsu_1600`, of run r12. Setup slack is the functional mode's at SS (0.63 V, 100 C) and hold slack that at FF, where hold is worst, both with 5% OCV. Paths through the SRAMs rest on typical-only timing views, so those slacks, the power and the IR figures (VDD, then VSS) are estimates, with each SRAM at 4 mW (4.42 mW at 625 ps). Latency is given for hot, local cold and remote cold lookups. The port budgets (west requests, commit handshake, east results, AHB-Lite) are held by the sign-off's `sdc` and `slack` checks, at the same picoseconds for both clocks.
 
-The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, the top of its range. The outline (39,103 um2) was at 62.1% utilization after the floorplan, and the sign-off's `frozen` check holds it on both ECOs and, with the ports, pins and pin order, on `tsu_1600` against `tsu_eco2`. `make grade-footprint` holds the grade's macros and M9 supply pins to the same DEF. The banned cells of `tsu` are XOR2x1 and XNOR2x1. Retention is counted against the level before, so `tsu_eco` keeps 49,078 of the 49,078 standard cells of `tsu` (542 resized in place) and `tsu_eco2` keeps 49,069 of the 49,131 of `tsu_eco` (62 removed, 2 resized, 200 added). `tsu_1600` is a new layout, so retention does not apply. The DRC deck judges 84 of the die's 416 windows, and the markers of 13 rules that stock blocks break too are counted, not judged (doc/release.rst). The mutants are 30 over all modules and 20 more in control logic, `tsu_eco2` runs release 1.1's patched bench, and `tsu_1600` runs the same bench with `clk` at 625 ps.
+The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, the top of its range. The outline (39,103 um2) was at 62.1% utilization after the floorplan, and the sign-off's `frozen` check holds it on both ECOs and, with the ports, pins and pin order, on `tsu_1600` against `tsu_eco2`. `make grade-footprint` holds the grade's macros and M9 supply pins to the same DEF. The banned cells of `tsu` are XOR2x1 and XNOR2x1. Retention is counted against the level before, so `tsu_eco` keeps 49,078 of the 49,078 standard cells of `tsu` (542 resized in place) and `tsu_eco2` keeps 49,069 of the 49,131 of `tsu_eco` (62 removed, 2 resized, 200 added). `tsu_1600` is a new layout, so retention does not apply. The DRC deck judges 84 of the die's 416 windows, and the markers of the rules that stock blocks break too (13 on the released levels, 12 on the grade) are counted, not judged (doc/release.rst). The mutants are 30 over all modules and 20 more in control logic, `tsu_eco2` runs release 1.1's patched bench, and `tsu_1600` runs the same bench with `clk` at 625 ps.
 
 ## Status
 
-Release 1.2 is signed off. It is the content of commit 1eec8dc, and run r12 took all four levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each, and then `signoff run signoff/tsu_1600.toml --release` passed on the recorded figures (commit 36e34f2). Nothing stands in signoff/pending. The grade has release 1.1's RTL with no change of its own, a grid strengthened below M9 where the drop peaked (run r11), and its own views, chain table and integration notes. Run r13 repeated the whole sign-off on a replaced machine from a clean clone of 43aedfc, and every recorded figure came out the same. Release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels keep their inputs, and run r12 repeats their figures (doc/release.rst).
+Release 1.2 is signed off. It is the content of commit 1eec8dc, and run r12 took all four levels from a clean clone of it through one `make signoff` to SIGNOFF PASS, with the project's own checks passing on each, and then `signoff run signoff/tsu_1600.toml --release` passed on the recorded figures (commit 36e34f2). Nothing stands in signoff/pending. The grade has release 1.1's RTL with no change of its own, a grid strengthened below M9 where the drop peaked (run r11), and its own views, chain table and integration notes. Run r13 repeated the whole sign-off on a replaced machine from a clean clone of 43aedfc, and every recorded figure came out the same. Run r14 passed the grade's `--release` check again on commit 71bb4ec. Release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels keep their inputs, and run r12 repeats their figures (doc/release.rst).
 
 The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no test, and release 1.1 carries its change as a patch set in eco/ (RTL, testbench and model) that make applies to a copy. Release 1.2 takes that copy, with a folder for patches of its own (grade/) that is empty of patches.
 
