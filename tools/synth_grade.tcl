@@ -72,6 +72,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal revision's tie pairs stay as instantiated, with their nets,
+# although the TIEHIs drive nothing on the base.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties] != 8} {
+    error "synthesis: [llength $revision_ties] tie cells instantiated, the metal revision has 8"
+}
+set_dont_touch $revision_ties
+
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built, so the clocks are taken as arriving at the registers unchanged.
 set_clock_latency 0 [all_clocks]
