@@ -63,3 +63,81 @@ grade-layout-checks:
 		python3 checks/footprint.py $(GRADE_REFERENCE_DEF) $(GRADE_FINAL_DEF) || status=1; \
 		exit $$status; \
 	} 2>&1 | tee $(GRADE_CHECKS_OUT)/layout_checks.txt
+
+# Spare clusters of the second revision, on the placed and the routed DEF
+SPARE_CHECK_FLAGS ?=
+
+.PHONY: grade-spare-check grade-spare-check-bad meco-figures
+
+# The placed DEF has about 6,900 instances fewer than the routed one, which
+# the clock trees and repair add, so its share of spare cells is higher.
+grade-spare-check:
+	@mkdir -p $(GRADE_CHECKS_OUT)
+	@set -o pipefail; { \
+		status=0; \
+		python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max 3.0 $(TSU_1600_BUILD)/place/$(TSU_TOP).def \
+			|| status=1; \
+		python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) $(GRADE_FINAL_DEF) || status=1; \
+		exit $$status; \
+	} 2>&1 | tee $(GRADE_CHECKS_OUT)/spare_cells.txt
+
+# $(call spare_drop_cluster,CLUSTER,DEF,COPY) writes the DEF without the
+# cluster's 14 cells and its two tie nets, with the section counts corrected.
+define spare_drop_cluster
+	@awk -v cluster=$(1) ' \
+		FNR == 1 { pass++ } \
+		/^[A-Z]+ [0-9]+ ;/ { section = $$1 } \
+		/^END / { section = "" } \
+		section != "" && /^ *- / { \
+			drop = (section == "COMPONENTS" && index($$2, cluster "_") == 1) || \
+				(section == "NETS" && ($$2 == cluster "_high" || $$2 == cluster "_low")); \
+			if (pass == 1 && drop) removed[section]++; \
+		} \
+		pass == 1 { next } \
+		/^(COMPONENTS|NETS) [0-9]+ ;/ { $$2 = $$2 - removed[$$1] } \
+		!drop { print } \
+		/;[ \t]*$$/ { drop = 0 } \
+		END { \
+			if (removed["COMPONENTS"] != 14 || removed["NETS"] != 2) { \
+				printf "grade-spare-check-bad: %s has %d cells and %d tie nets in %s, not 14 and 2\n", \
+					cluster, removed["COMPONENTS"], removed["NETS"], FILENAME > "/dev/stderr"; \
+				exit 1; \
+			} \
+		}' $(2) $(2) > $(3)
+endef
+
+# One whole cluster is removed. The check must then fail an item of count,
+# reach or density that passed on the DEF as it was, and nothing else may
+# change. If the DEF already fails those items the case proves nothing and
+# fails too.
+SPARE_BAD_DEF ?= $(TSU_1600_BUILD)/place/$(TSU_TOP).def
+SPARE_BAD_CLUSTER ?= spare_c01
+SPARE_BAD_ITEMS = cluster_count distance density_east density_northwest density_elsewhere
+grade-spare-check-bad:
+	@mkdir -p $(GRADE_CHECKS_OUT)
+	$(call spare_drop_cluster,$(SPARE_BAD_CLUSTER),$(SPARE_BAD_DEF),$(GRADE_CHECKS_OUT)/spare_bad.def)
+	@python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max 3.0 $(SPARE_BAD_DEF) > $(GRADE_CHECKS_OUT)/spare_good.txt 2>&1 || true
+	@if python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max 3.0 $(GRADE_CHECKS_OUT)/spare_bad.def \
+		> $(GRADE_CHECKS_OUT)/spare_bad.txt 2>&1; then \
+		cat $(GRADE_CHECKS_OUT)/spare_bad.txt; echo "grade-spare-check-bad: removing $(SPARE_BAD_CLUSTER) passed"; exit 1; fi
+	@cat $(GRADE_CHECKS_OUT)/spare_bad.txt
+	@statuses() { awk '/^(PASS|FAIL|SKIP) [a-z_]+:/ && $$2 != "spare_cells:" { print $$2, $$1 }' $$1 | sort; }; \
+	changed=$$(join <(statuses $(GRADE_CHECKS_OUT)/spare_good.txt) <(statuses $(GRADE_CHECKS_OUT)/spare_bad.txt) \
+		| awk '$$2 != $$3 { sub(":", "", $$1); print $$1, $$2, $$3 }'); \
+	broken=$$(echo "$$changed" | awk -v items="$(SPARE_BAD_ITEMS)" \
+		'BEGIN { split(items, list); for (i in list) allowed[list[i]] = 1 } \
+		$$2 == "PASS" && $$3 == "FAIL" && $$1 in allowed { print $$1 }'); \
+	if [ -z "$$broken" ]; then \
+		echo "grade-spare-check-bad: removing $(SPARE_BAD_CLUSTER) broke no item that passed on $(SPARE_BAD_DEF)"; exit 1; fi; \
+	if [ "$$(echo "$$changed" | wc -l)" != "$$(echo "$$broken" | wc -l)" ]; then \
+		echo "grade-spare-check-bad: removing $(SPARE_BAD_CLUSTER) changed other items:"; echo "$$changed"; exit 1; fi; \
+	echo "grade-spare-check-bad: removing $(SPARE_BAD_CLUSTER) failed "$$broken
+	@rm -f $(GRADE_CHECKS_OUT)/spare_bad.def
+
+# Figures of the metal-only change against the grade's routed DEF. There is
+# no bad case, since it reports figures and passes no judgement, but it fails
+# when a DEF or a section cannot be read.
+MECO_FINAL_DEF ?= $(TSU_MECO_BUILD)/final/$(TSU_TOP).def
+meco-figures:
+	@mkdir -p $(GRADE_CHECKS_OUT)
+	python3 checks/meco_figures.py $(GRADE_FINAL_DEF) $(MECO_FINAL_DEF) --report $(GRADE_CHECKS_OUT)/meco_figures.txt

@@ -11,7 +11,7 @@ GRADE_SHIFT_SDC = $(GRADE_CONSTRAINTS)/tsu_shift.sdc
 GRADE_PERIOD := 625
 
 .PHONY: grade-sources grade-constraints grade-synth grade-floorplan grade-place grade-cts grade-global-route \
-	grade-route grade-eco grade
+	grade-route grade-eco grade grade-spares
 
 # release 1.1's patched copy, with the grade's own patches on top
 $(TSU_1600_BUILD)/sums/sources: $(ECO2_SRC)/rtl/files.f flow-sums-always
@@ -73,7 +73,7 @@ endef
 
 GRADE_ENV = FLOW_DIR=flow FLOW_TOP=$(TSU_TOP) FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) \
 	FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_REPORTS=$(TSU_1600_BUILD)/reports ECO_KIT=$(KIT_DIR)
-GRADE_SCRIPTS = $(ECO_SCRIPTS) flow/grade/settings.tcl
+GRADE_SCRIPTS = $(ECO_SCRIPTS) flow/grade/settings.tcl flow/grade/figures.tcl flow/grade/error_room.tcl
 
 # $(call grade_sum,INPUT FILES) sums a layout stage's inputs with the kit
 define grade_sum
@@ -99,15 +99,25 @@ $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb: $(TSU_1600_BUILD)/sums/grid
 	$(call run_grade_stage,grid,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/floorplan/$(TSU_TOP) \
 		FLOW_OUT=$(basename $@) $(PNR) flow/grade/pdn.tcl)
 
-grade-floorplan: $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb
+# spare clusters and the revision's tie pairs, fixed before placement
+$(TSU_1600_BUILD)/sums/spares: $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow-sums-always
+	$(call grade_sum,$(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow/grade/spares.tcl)
+
+$(TSU_1600_BUILD)/spares/$(TSU_TOP).odb: $(TSU_1600_BUILD)/sums/spares
+	@mkdir -p $(@D)
+	$(call run_grade_stage,spares,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/grid/$(TSU_TOP) \
+		FLOW_OUT=$(basename $@) $(PNR) flow/grade/spares.tcl)
+	@grep '^spares:' $(TSU_1600_BUILD)/logs/spares.log
+
+grade-floorplan: $(TSU_1600_BUILD)/spares/$(TSU_TOP).odb
 
 # placement with the scan chains, and setup repair on the placed wires
-$(TSU_1600_BUILD)/sums/place: $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow-sums-always
-	$(call grade_sum,$(TSU_1600_BUILD)/grid/$(TSU_TOP).odb $(GRADE_FLOW_SDC) flow/scan_stitch.tcl flow/grade/place.tcl)
+$(TSU_1600_BUILD)/sums/place: $(TSU_1600_BUILD)/spares/$(TSU_TOP).odb flow-sums-always
+	$(call grade_sum,$(TSU_1600_BUILD)/spares/$(TSU_TOP).odb $(GRADE_FLOW_SDC) flow/scan_stitch.tcl flow/grade/place.tcl)
 
 $(TSU_1600_BUILD)/place/$(TSU_TOP).odb: $(TSU_1600_BUILD)/sums/place
 	@mkdir -p $(@D)
-	$(call run_grade_stage,place,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/grid/$(TSU_TOP) \
+	$(call run_grade_stage,place,$(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/spares/$(TSU_TOP) \
 		FLOW_OUT=$(basename $@) $(PNR) flow/grade/place.tcl)
 	@grep '^place:' $(TSU_1600_BUILD)/logs/place.log
 

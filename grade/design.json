@@ -2,6 +2,7 @@
   "top": "tsu",
   "files": [
     "build/tsu_1600/src/rtl/tsu_sync.sv",
+    "build/tsu_1600/src/rtl/tsu_revision_bit.sv",
     "build/tsu_1600/src/rtl/tsu_sram_256x64.sv",
     "build/tsu_1600/src/rtl/tsu_sram_128x64.sv",
     "build/tsu_1600/src/rtl/tsu_ingress.sv",

@@ -80,6 +80,7 @@ puts "cts: [llength $srams] SRAM clock pins on the register tree"
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/grade/error_room.tcl
 estimate_parasitics -placement
 clock_arrival_figures cts_tree
 

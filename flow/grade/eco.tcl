@@ -17,6 +17,7 @@ set steps $::env(FLOW_STEPS)
 extract_updated $steps/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/grade/error_room.tcl
 timing_figures grade_eco_start
 group_figures grade_eco_start
 port_figures grade_eco_start
@@ -35,6 +36,7 @@ read_sdc $::env(FLOW_SDC)
 timing_figures grade_eco
 group_figures grade_eco
 port_figures grade_eco
+error_slack_figures grade_eco
 
 set changed 0
 dict for {name place} [instance_places] {

@@ -27,3 +27,19 @@ proc port_figures {name} {
     }
     close $file
 }
+
+# setup slack at the ten S7 error registers' D pins, the late input of a
+# metal-only change to the error bit
+proc error_slack_figures {name} {
+    set file [open $::env(FLOW_REPORTS)/${name}_error_slack.txt w]
+    foreach pipe {0 1} {
+        for {set result 0} {$result < 5} {incr result} {
+            set pin [get_pins "u_p${pipe}_result.s7_error\\\[$result\\\]\$_DFF_P_/D"]
+            set line [format "%s: p%d error %d D, setup slack at SS %7.1f ps" $name $pipe $result \
+                [get_property [find_timing_paths -to $pin -path_delay max -corner ss] slack]]
+            puts $file $line
+            puts $line
+        }
+    }
+    close $file
+}

@@ -17,6 +17,7 @@ set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/grade/error_room.tcl
 
 # Any overflow left stops the stage here, with its report.
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt

@@ -8,6 +8,7 @@ source flow/grade/figures.tcl
 read_kit_corner_libraries
 read_db $::env(FLOW_IN).odb
 read_sdc $::env(FLOW_SDC)
+source flow/grade/error_room.tcl
 source $kit_dir/setRC.tcl
 set_dont_use $grade_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
