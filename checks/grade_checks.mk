@@ -141,3 +141,16 @@ MECO_FINAL_DEF ?= $(TSU_MECO_BUILD)/final/$(TSU_TOP).def
 meco-figures:
 	@mkdir -p $(GRADE_CHECKS_OUT)
 	python3 checks/meco_figures.py $(GRADE_FINAL_DEF) $(MECO_FINAL_DEF) --report $(GRADE_CHECKS_OUT)/meco_figures.txt
+
+# The metal change: the grade's checks of the sign-off figures on its own
+# layout and sign-off run, and its spare clusters with some in use
+MECO_CHECKS_OUT := build/checks_meco
+.PHONY: meco-signoff-checks meco-spare-check
+meco-signoff-checks:
+	$(MAKE) --no-print-directory grade-signoff-checks GRADE_CHECKS_OUT=$(MECO_CHECKS_OUT) \
+		GRADE_FINAL_DEF=$(TSU_MECO_BUILD)/final/$(TSU_TOP).def GRADE_SIGNOFF_RUN=$(SIGNOFF_OUT)/tsu_1600_meco
+
+meco-spare-check:
+	@mkdir -p $(MECO_CHECKS_OUT)
+	@set -o pipefail; python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --eco $(TSU_MECO_BUILD)/final/$(TSU_TOP).def \
+		2>&1 | tee $(MECO_CHECKS_OUT)/spare_cells.txt

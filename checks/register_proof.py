@@ -34,6 +34,12 @@ SRAM_STUBS = """\
   input [7:0] addr_in, input [63:0] wd_in); endmodule
 """
 
+# The metal revision instantiates the kit's tie cells in the RTL.
+TIE_STUBS = """\
+module TIEHIx1_ASAP7_75t_L(output H); assign H = 1'b1; endmodule
+module TIELOx1_ASAP7_75t_L(output L); assign L = 1'b0; endmodule
+"""
+
 CELL_PINS = {
     'SDFH': 'input CLK, input D, input SE, input SI, output QN',
     'ICG': 'input CLK, input ENA, input SE, output GCLK',
@@ -76,6 +82,8 @@ def netlist_cells(netlist):
 def read_designs(args, work):
     with open(os.path.join(work, 'srams.v'), 'w') as f:
         f.write(SRAM_STUBS)
+    with open(os.path.join(work, 'ties.v'), 'w') as f:
+        f.write(TIE_STUBS)
     with open(os.path.join(work, 'cells.v'), 'w') as f:
         f.write(netlist_cells(args.netlist))
 
@@ -92,7 +100,7 @@ def read_designs(args, work):
     include = os.path.dirname(sources[0])
 
     with open(os.path.join(work, 'rtl.ys'), 'w') as f:
-        f.write(f'read_slang --top {args.top} -I{include} {" ".join(sources)} {work}/srams.v\n'
+        f.write(f'read_slang --top {args.top} -I{include} {" ".join(sources)} {work}/srams.v {work}/ties.v\n'
                 f'hierarchy -top {args.top}\nproc\nflatten\nopt_clean\nmemory -nomap\nmemory_map\n'
                 f'opt -keepdc\ntechmap\nopt -keepdc -fast\nwrite_json {work}/rtl.json\n')
 

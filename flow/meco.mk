@@ -68,3 +68,11 @@ $(TSU_MECO_BUILD)/final/$(TSU_TOP).gds: $(TSU_MECO_BUILD)/sums/gds
 .PHONY: meco-synth meco
 meco-synth: $(TSU_MECO_BUILD)/synth/$(TSU_TOP).v
 meco: $(TSU_MECO_BUILD)/final/$(TSU_TOP).odb $(TSU_MECO_BUILD)/final/$(TSU_TOP).gds $(TSU_MECO_BUILD)/synth/$(TSU_TOP).v
+
+.PHONY: meco-scan-sim meco-early
+
+# scan shift through every chain of the changed netlist, against the chains
+# that the grade's layout stitched and the change left alone
+meco-scan-sim: meco
+	$(MAKE) scan-sim SCAN_SIM_DIR=build/scan_sim_meco SCAN_SIM_NETLIST=$(TSU_MECO_BUILD)/final/$(TSU_TOP).v \
+		SCAN_SIM_REPORT=$(TSU_1600_BUILD)/reports/scan_chains.txt

@@ -104,6 +104,9 @@ foreach pipe {0 1} {
     }
 }
 set changes [open $reports/meco_changes.txt w]
+set changed_cells [open $reports/meco_changed_cells.txt w]
+puts $changed_cells "# cells whose pins the metal change rewired, written by flow/meco.tcl"
+
 set used_clusters {}
 set done {}
 foreach candidate [lsort -integer -index 0 $candidates] {
@@ -141,6 +144,7 @@ foreach candidate [lsort -integer -index 0 $candidates] {
     connect $error_flop D $new_d
     foreach inst [list $buffer $and_gate $or_gate] {
         $inst setDoNotTouch 1
+        puts $changed_cells "[$inst getName] changed"
     }
     set dbu [$block getDbUnitsPerMicron]
     puts $changes [format "p%d result %d: %s and %s, %.1f um from the register, %s %.1f um from the snapshot" \
@@ -173,7 +177,10 @@ if {$readers == 0} {
     error "meco: revision bit 0 has no reader on [$low_net getName]"
 }
 puts $changes "revision bit 0: $readers readers moved from [$low getName] to [$high getName]"
+puts $changed_cells "[$high getName] changed"
+puts $changed_cells "[$low getName] changed"
 close $changes
+close $changed_cells
 
 # The changed nets lose their wires and are routed again. No cell moves,
 # so there is no placement step.

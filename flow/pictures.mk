@@ -84,7 +84,12 @@ pictures-bad:
 		$(PICTURE_BUILD)/bad/floorplan.log $(PICTURE_BUILD)/bad/blend.log
 
 # the 1.6 GHz grade's final layout, drawn as the floorplan picture
-.PHONY: grade-picture
+.PHONY: grade-picture meco-picture
 grade-picture: grade
 	$(MAKE) floorplan-picture PICTURE_BUILD=build/pictures/grade \
 		FLOORPLAN_PICTURE_DEF=$(TSU_1600_BUILD)/final/$(TSU_TOP).def FLOORPLAN_PICTURE=$(TSU_1600_BUILD)/reports/floorplan.png
+
+# the metal change on the grade, with the rewired spare and tie cells marked
+meco-picture: meco
+	$(MAKE) eco-picture PICTURE_BUILD=build/pictures/meco ECO_PICTURE_DEF=$(TSU_MECO_BUILD)/final/$(TSU_TOP).def \
+		ECO_PICTURE_LIST=$(TSU_MECO_BUILD)/reports/meco_changed_cells.txt ECO_PICTURE=$(TSU_MECO_BUILD)/reports/meco.png

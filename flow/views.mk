@@ -1,8 +1,9 @@
 # Hand-off views of the routed block for chip integration, and their checks
 #
-# make views builds and checks the views of all four designs, the ECOs' and
-# the 1.6 GHz grade's on the updated kit. design-views and design-views-check
-# serve one design, named by the VIEWS_* variables.
+# make views builds and checks the views of all five designs, the ECOs',
+# the 1.6 GHz grade's and its metal change's on the updated kit.
+# design-views and design-views-check serve one design, named by the
+# VIEWS_* variables.
 
 VIEWS_DESIGN ?= tsu
 VIEWS_FINAL ?= build/$(VIEWS_DESIGN)/final
@@ -58,11 +59,17 @@ VIEWS_GRADE = VIEWS_DESIGN=tsu_1600 VIEWS_BUILD=grade VIEWS_LIB_DIR=$(KIT_BUILD)
 	VIEWS_RCX=$(KIT_BUILD)/rcx_patterns.rules VIEWS_SETRC=$(KIT_BUILD)/setRC.tcl \
 	VIEWS_FLOW_SDC=$(GRADE_FLOW_SDC) VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC)
 
+# The metal change keeps the grade's constraints.
+VIEWS_MECO = VIEWS_DESIGN=tsu_1600_meco VIEWS_BUILD=meco VIEWS_LIB_DIR=$(KIT_BUILD)/lib \
+	VIEWS_RCX=$(KIT_BUILD)/rcx_patterns.rules VIEWS_SETRC=$(KIT_BUILD)/setRC.tcl \
+	VIEWS_FLOW_SDC=$(GRADE_FLOW_SDC) VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC)
+
 views:
 	$(MAKE) design-views design-views-check
 	$(MAKE) design-views design-views-check $(VIEWS_ECO)
 	$(MAKE) design-views design-views-check $(VIEWS_ECO2)
 	$(MAKE) design-views design-views-check $(VIEWS_GRADE)
+	$(MAKE) design-views design-views-check $(VIEWS_MECO)
 
 design-views: $(VIEWS_FILES)
 
