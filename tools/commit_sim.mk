@@ -4,7 +4,7 @@ COMMIT_SIM_DIR := build/commit_sim
 COMMIT_SIM_PERIODS := 625 690
 COMMIT_SIM_CHECKS := clk_reset_cut clk_reset_in_crossing first_access_after_clk_reset hclk_reset \
 	short_commit long_commit
-COMMIT_SIM = $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v -f $(1) grade/tests/commit_answer_tb.sv \
+COMMIT_SIM = $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v sim/tie_cells.v -f $(1) grade/tests/commit_answer_tb.sv \
 	--top commit_answer_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ps/1ps
 
 .PHONY: commit-answer-sim commit-answer-sim-bad

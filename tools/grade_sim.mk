@@ -3,7 +3,7 @@
 
 GRADE_SIM_DIR := build/grade_sim
 GRADE_SIM_CHECKS := alone back_to_back first_after_hclk_reset phases responses
-GRADE_SIM = $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v -f $(GRADE_SRC)/rtl/files.f \
+GRADE_SIM = $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v sim/tie_cells.v -f $(GRADE_SRC)/rtl/files.f \
 	grade/tests/ahb_wait_625_tb.sv --top ahb_wait_625_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ps/1ps
 
 .PHONY: grade-ahb-sim grade-ahb-sim-bad
@@ -47,7 +47,7 @@ grade-ahb-sim-mutant: grade-sources
 	@test "$$(diff $(GRADE_SRC)/rtl/tsu_ahb_slave.sv $(GRADE_SIM_MUTANT_DIR)/rtl/tsu_ahb_slave.sv | grep -c '^>')" = 1 \
 		|| { echo "grade-ahb-sim-mutant: the mutation did not change exactly one line"; exit 1; }
 	@sed 's@$(GRADE_SRC)/rtl/@$(GRADE_SIM_MUTANT_DIR)/rtl/@' $(GRADE_SRC)/rtl/files.f > $(GRADE_SIM_MUTANT_DIR)/rtl/files.f
-	@if $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v -f $(GRADE_SIM_MUTANT_DIR)/rtl/files.f \
+	@if $(SIM) sim/fakeram_256x64.v sim/fakeram7_128x64.v sim/tie_cells.v -f $(GRADE_SIM_MUTANT_DIR)/rtl/files.f \
 		grade/tests/ahb_wait_625_tb.sv --top ahb_wait_625_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ps/1ps \
 		> $(GRADE_SIM_MUTANT_DIR)/ahb_wait.log 2>&1; then \
 		echo "grade-ahb-sim-mutant: the run passed on the mutated slave"; exit 1; fi
