@@ -13,11 +13,14 @@ include flow/kit.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/grade.mk
+include flow/meco.mk
 include tools/grade.mk
 include tools/grade_sim.mk
 include tools/commit_sim.mk
+include tools/meco_sim.mk
 include tools/grade_equivalence.mk
-DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600
+include tools/meco_equivalence.mk
+DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600 tsu_1600_meco
 include flow/drc.mk
 include flow/pictures.mk
 include checks/checks.mk
@@ -31,11 +34,11 @@ include flow/views.mk
 # What CI runs on every landing: the kit and the patched sources first, then
 # three branches side by side, the checks on the RTL, the layout of the three
 # released levels with the checks that read it, and the 1.6 GHz grade's layout
-# with its checks, and last the checks that read every level. Each branch
-# runs its steps one after the other.
+# and its metal change with their checks, and last the checks that read every
+# level. Each branch runs its steps one after the other.
 .PHONY: test-function test-layout test-grade test-levels
 test:
-	$(MAKE) -j1 kit eco2-sources grade-sources grade-constraints
+	$(MAKE) -j1 kit eco2-sources grade-sources grade-constraints meco-sources
 	$(MAKE) -j3 test-function test-layout test-grade
 	$(MAKE) -j1 test-levels
 
@@ -43,7 +46,7 @@ test-function:
 	$(MAKE) -j1 model-selftest vectors-check function reset-sim reset-sim-bad counter-sim counter-sim-bad \
 		eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim eco2-counter-sim-bad \
 		eco2-flags-sim eco2-flags-sim-bad grade-function grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
-		commit-answer-sim commit-answer-sim-bad
+		commit-answer-sim commit-answer-sim-bad meco-model-selftest meco-function meco-bench-base meco-bench-bad
 
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence equivalence-bad scan-sim scan-sim-bad \
@@ -52,7 +55,8 @@ test-layout:
 		eco2-scan-sim register-proof-bad
 
 test-grade:
-	$(MAKE) -j1 grade-early grade grade-gate grade-equivalence grade-scan-sim
+	$(MAKE) -j1 grade-early grade grade-gate grade-equivalence grade-scan-sim grade-spare-check grade-spare-check-bad \
+		meco meco-equivalence meco-scan-sim meco-spare-check meco-figures
 
 test-levels:
 	$(MAKE) -j1 grade-layout-checks grade-footprint-bad register-proof drc-count drc-count-bad pictures-bad \
@@ -86,28 +90,48 @@ eco2-function: eco2-sources
 grade-function: grade-sources grade-constraints
 	signoff run signoff/tsu_1600.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/grade_function
 
+# the metal change's patched model, and the lock, design description and
+# bench runs of its patched RTL
+.PHONY: meco-model-selftest meco-function
+meco-model-selftest: meco-sources
+	python3 $(MECO_SRC)/model/tsu_model.py --selftest
+
+meco-function: meco-sources grade-constraints
+	signoff run signoff/tsu_1600_meco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/meco_function
+
 # constraints and taps on the placed design
 early: $(TSU_BUILD)/place/$(TSU_TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(TSU_BUILD)/place/$(TSU_TOP).def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off of all four levels from a clean build, the frozen
-# design, the kit-update ECO, release 1.1 and the 1.6 GHz grade, then the
-# project's own checks on each and those that read every level. Everything
-# runs even after a failure, so that every figure is seen.
+# The whole sign-off of all five levels from a clean build: the frozen
+# design, the kit-update ECO, release 1.1, the 1.6 GHz grade and its metal
+# change, three sign-off runs at a time on four threads each, then the
+# project's own checks on each level and those that read every level.
+# Everything runs even after a failure, so that every figure is seen.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PARTS := tsu tsu_eco tsu_eco2 tsu_1600 checks eco_checks eco2_checks grade_checks levels_checks
-signoff: finish eco eco2 grade
+SIGNOFF_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600 tsu_1600_meco
+SIGNOFF_SIDE_BY_SIDE := 3
+SIGNOFF_PARTS := $(SIGNOFF_LEVELS) checks eco_checks eco2_checks grade_checks meco_checks levels_checks
+
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	-signoff run $(if $(filter tsu,$*),$(SIGNOFF_CONFIG),signoff/$*.toml) -j 4 $(SIGNOFF_FLAGS) \
+		--out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$*.status
+	@tail -n 3 $(SIGNOFF_OUT)/$*.log
+
+signoff: finish eco eco2 grade meco
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu; echo $$? > $(SIGNOFF_OUT)/tsu.status
-	-signoff run signoff/tsu_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco; echo $$? > $(SIGNOFF_OUT)/tsu_eco.status
-	-signoff run signoff/tsu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_eco2; echo $$? > $(SIGNOFF_OUT)/tsu_eco2.status
-	-signoff run signoff/tsu_1600.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsu_1600; echo $$? > $(SIGNOFF_OUT)/tsu_1600.status
+	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) --no-print-directory $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
 	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
 	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
-		commit-answer-sim commit-answer-sim-bad; echo $$? > $(SIGNOFF_OUT)/grade_checks.status
+		commit-answer-sim commit-answer-sim-bad grade-spare-check grade-spare-check-bad; \
+		echo $$? > $(SIGNOFF_OUT)/grade_checks.status
+	-$(MAKE) meco-signoff-checks meco-scan-sim meco-equivalence meco-spare-check meco-figures meco-bench-base \
+		meco-bench-bad meco-model-selftest; \
+		echo $$? > $(SIGNOFF_OUT)/meco_checks.status
 	-$(MAKE) register-proof drc-count; echo $$? > $(SIGNOFF_OUT)/levels_checks.status
 	@status=0; for part in $(SIGNOFF_PARTS); do \
 		echo "signoff: $$part exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \

@@ -252,3 +252,43 @@ The plan for the 1.6 GHz grade ``tsu_1600`` and its draft limits were read again
      - minor
      - doc/interface.rst and the integration notes give the wait states at 625 ps. Back to back with no idle cycle the formula gives 6 or 7, and 5 needs an idle cycle between accesses, so "5 to 7" holds for accesses at any spacing.
      - ``make grade-ahb-sim`` (``clk`` at exactly 625 ps in half periods of 312 and 313 ps, 60 phases: 5 wait states in all 288 accesses alone, 6 in all 336 back to back, 13 for the first after an ``hclk`` reset), in CI and ``make signoff``; ``make grade-ahb-sim-bad``, which expects one wait state fewer and fails.
+
+Release 1.3 review
+==================
+
+The plan for the spare cells of the grade's second revision and for the metal-only change ``tsu_1600_meco`` was read against the requirements, the result stage's RTL and the project's scan and proof scripts, with the draft limits of the change. These are its five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Pipe 0 looks up hot table 1, which is not live, and ``rst_n`` falls in mid-traffic. At the edge where the lookup sits in S6 with the reset high, the RTL loads 0 into both S7 registers, but the draft's gate-level form D = valid AND (NOT live OR uncorrectable) gives 1, so ``p0_rsp_hot_error[1]`` rises with its valid low for one cycle.
+     - serious
+     - D_new = D_old OR (D of the S7 valid register AND NOT live). Both D nets already carry the reset, so a flushed result leaves error and valid low together.
+     - The H1 case of the patched testbench (a reset while a lookup to a table that is not live is in S6); ``make meco-equivalence`` (the changed netlist equal to the patched RTL); the register proof of ``tsu_1600_meco``.
+   * - H2
+     - A spare flop tied off in a cluster fails the scan swap's clock trace, the flow check's scan-flop and chain items and the register proof, and 55 unscanned flops break full scan.
+     - serious
+     - Clusters hold no flop. A sequential change needs base layers, which the integration notes say.
+     - The spare check's cell item (no flop among the spares); ``make grade-scan-sim`` through all 16 chains; the register proof of ``tsu_1600`` with the clusters in.
+   * - H3
+     - Two or three spare gates in series on the late uncorrectable input cost 40 to 90 ps at SS, against +40.6 ps worst in release 1.2, and a metal-only change cannot resize or buffer to win it back.
+     - serious
+     - One gate on the late input. The base keeps at least 50 ps on the ten S7 error D pins, which stand in a column per pipe at the east edge with a cluster beside them, and NOT live reaches them through a spare buffer beside its snapshot register.
+     - The base's slack on the ten D pins (+96.0 to +147.7 ps on the flow's extraction, run r15); the sign-off's ``slack`` check of ``tsu_1600_meco`` at SS (run r17).
+   * - H4
+     - The cluster as drafted held 15 cells with a flop, and the counts (45 clusters, 630 cells, 1.3%) did not follow from the region sizes. A 20 um grid means about 20 um of routing to a cluster.
+     - minor
+     - 14 cells a cluster, one cluster per 400 um2 of standard-cell area (200 um2 in the east band and the north-west corner), and enough more that no standard cell is over 20 um from one. The channels set that reach, so the layout has 77 clusters and 1,078 cells, 2.16% of the instances.
+     - ``make grade-spare-check`` (count, cells by type, FIXED, ties, largest distance 18.9 um, densities) and ``make grade-spare-check-bad`` (one cluster removed, which fails the distance item).
+   * - H5
+     - Reading 1 needs a TIEHI, so the change would have borrowed a cluster's TIEHI whose net ties that cluster's inputs. Nothing kept the wrapper's tie cells through synthesis, and neither the register proof nor the RTL bench modelled them.
+     - minor
+     - Each revision bit's wrapper holds a TIEHI and a TIELO side by side, kept with their nets by synthesis (``set_dont_touch``) and fixed by layout, with a simulation model (sim/tie_cells.v) and a stub in the register proof.
+     - CONFIG read as 0x4 by the grade's testbench and as 0x14 by the patched testbench on the changed netlist (the sign-off's ``gatesim``); the grade's equivalence check; the change's ``frozen`` check and ``make meco-figures``, which shows only bit 0's tie pins rewired.

@@ -455,3 +455,25 @@ The chains are stitched by location in the grade's own layout, so their lengths 
      - ``hclk``
      - 97
      - yes
+
+Release 1.3: metal-only change on the 1.6 GHz grade
+===================================================
+
+The grade's second revision is ready for changes after tape-out. Spare-cell clusters stand in its standard-cell area, and CONFIG bits 7:4 carry a metal revision. The first such change, ``tsu_1600_meco``, is made in the metal layers alone, with spare cells, on that revision's routed database. The locked limits hold its base layers, clock tree, ports, pins, pin order and outline to those of ``tsu_1600`` with the sign-off's ``frozen`` check, so everything above on placing the grade holds unchanged.
+
+What the pipes see
+------------------
+
+After the change a lookup to a table that is not live answers with valid high, data zero and its error bit high, whether ECC is enabled or not. The base revision and every earlier design answer with error low. The action stage can therefore tell a table that is not live from a hit on an entry whose data is all zero, but it must not take that error as a bad entry. Such a lookup is still neither counted nor flagged, so firmware sees no move of the UNCORRECTABLE counters and no uncorrectable-table flag for it.
+
+No table is live after a ``clk``-domain reset, so every lookup from the first cycle of ``lookup_ready`` until the commit that makes its table live answers with error high. Pipes that look up straight after a reset see error on every result until firmware has committed the live bits. A reset that flushes a result in flight clears its error bit with its valid bit, so the pins never show error without valid.
+
+What firmware sees
+------------------
+
+CONFIG reads 0x14 after the change, ``HOT_TABLES`` in bits 2:0 and metal revision 1 in bits 7:4. The base revision reads 0x4, as release 1.2 and every earlier design do. Firmware that needs to know whether a lookup's error can come from a table that is not live reads bits 7:4, and should compare only bits 2:0 where it checks the number of hot tables. The register map and every other register are unchanged.
+
+Later changes
+-------------
+
+The spare clusters hold combinational cells and tie cells but no flop, because the scan swap, the chain stitching and the register proof take every flop as a scanned register clocked from a port or a clock gate, and a tied-off flop on no chain would break full scan. A later change that needs a new register, or a change to a chain, therefore needs new base layers. In metal alone, only the logic between existing registers can be changed, through spare gates.

@@ -67,7 +67,7 @@ For pipe n (0 or 1) and hot table t (0 to H-1):
    * - ``pn_rsp_hot_error``
      - out
      - H
-     - Bit t flags an uncorrectable error in either half of table t's result.
+     - Bit t flags an uncorrectable error in either half of table t's result, or, after release 1.3's metal change, a lookup to table t while it is not live.
    * - ``pn_rsp_cold_valid``
      - out
      - 1
@@ -79,7 +79,7 @@ For pipe n (0 or 1) and hot table t (0 to H-1):
    * - ``pn_rsp_cold_error``
      - out
      - 1
-     - Uncorrectable error in either half of the cold result.
+     - Uncorrectable error in either half of the cold result, or, after release 1.3's metal change, a cold lookup while the cold table is not live.
    * - ``lookup_ready``
      - out
      - 1
@@ -125,12 +125,38 @@ On a read the TSU computes the syndrome s (bit j is the XOR of all positions fro
      - 0
      - Double-bit error. The stored data bits pass uncorrected, the result's error bit is set, and it is counted as uncorrectable.
 
-Counts are per half word, so one lookup can add up to two. Three or more flipped bits in one half word are outside the code and may be miscorrected. With ECC disabled, the stored data bits pass unchanged, the error bit is low, and nothing is counted.
+Counts are per half word, so one lookup can add up to two. Three or more flipped bits in one half word are outside the code and may be miscorrected. With ECC disabled, the stored data bits of a live table pass unchanged, the error bit is low, and nothing is counted.
 
 Table-live mask
 ---------------
 
-Each hot table and the cold table has a live bit. A lookup to a table that is not live still completes on the same schedule, with valid high, data zero and error low, and its ECC errors are not counted. After reset no table is live and ECC is disabled.
+Each hot table and the cold table has a live bit. A lookup to a table that is not live still completes on the same schedule, with valid high and data zero. Its ECC errors are not counted and set no uncorrectable-table flag, whether ECC is enabled or not. Up to release 1.2 its error bit is low, so the action stage can't tell it from a hit on an all-zero entry. Release 1.3's metal change on the 1.6 GHz grade (``tsu_1600_meco``) sets the error bit for it instead. The base revision of ``tsu_1600`` still answers with error low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup
+     - Valid
+     - Data
+     - Error
+     - Counted and flagged
+   * - Live table
+     - high
+     - stored data, corrected with ECC enabled
+     - uncorrectable error (ECC enabled), else low
+     - with ECC enabled
+   * - Table not live, up to release 1.2 and on ``tsu_1600``'s base revision
+     - high
+     - zero
+     - low
+     - no
+   * - Table not live, after release 1.3's metal change
+     - high
+     - zero
+     - high
+     - no
+
+After reset no table is live and ECC is disabled, so after the metal change every lookup answers with error high until a commit makes its table live. A ``clk``-domain reset that flushes a result clears its error bit together with its valid bit, as for any result.
 
 Commit ports
 ============
@@ -238,7 +264,7 @@ Addresses are byte offsets. Unlisted bits read zero and ignore writes. A write t
      - CONFIG
      - hclk
      - RO
-     - 2:0: ``HOT_TABLES``.
+     - 2:0: ``HOT_TABLES``. 7:4: metal revision (from release 1.3), 0 on ``tsu_1600``'s base revision and 1 after release 1.3's metal change. Earlier designs read 0 there.
    * - 0x010
      - CONTROL
      - clk
