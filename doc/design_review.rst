@@ -271,7 +271,7 @@ The plan for the spare cells of the grade's second revision and for the metal-on
      - Pipe 0 looks up hot table 1, which is not live, and ``rst_n`` falls in mid-traffic. At the edge where the lookup sits in S6 with the reset high, the RTL loads 0 into both S7 registers, but the draft's gate-level form D = valid AND (NOT live OR uncorrectable) gives 1, so ``p0_rsp_hot_error[1]`` rises with its valid low for one cycle.
      - serious
      - D_new = D_old OR (D of the S7 valid register AND NOT live). Both D nets already carry the reset, so a flushed result leaves error and valid low together.
-     - The H1 case of the patched testbench (a reset while a lookup to a table that is not live is in S6); ``make meco-equivalence`` (the changed netlist equal to the patched RTL); the register proof of ``tsu_1600_meco``.
+     - Check ``not_live_reset_in_s6`` of the patched testbench's ``clk_reset`` run (``rst_n`` falls while each table's lookup, not live, is in S6); ``make meco-bench-bad``, where that check fails on a copy whose reset loads the draft's term; ``make meco-equivalence`` and the register proof of ``tsu_1600_meco``.
    * - H2
      - A spare flop tied off in a cluster fails the scan swap's clock trace, the flow check's scan-flop and chain items and the register proof, and 55 unscanned flops break full scan.
      - serious
@@ -291,4 +291,4 @@ The plan for the spare cells of the grade's second revision and for the metal-on
      - Reading 1 needs a TIEHI, so the change would have borrowed a cluster's TIEHI whose net ties that cluster's inputs. Nothing kept the wrapper's tie cells through synthesis, and neither the register proof nor the RTL bench modelled them.
      - minor
      - Each revision bit's wrapper holds a TIEHI and a TIELO side by side, kept with their nets by synthesis (``set_dont_touch``) and fixed by layout, with a simulation model (sim/tie_cells.v) and a stub in the register proof.
-     - CONFIG read as 0x4 by the grade's testbench and as 0x14 by the patched testbench on the changed netlist (the sign-off's ``gatesim``); the grade's equivalence check; the change's ``frozen`` check and ``make meco-figures``, which shows only bit 0's tie pins rewired.
+     - CONFIG read as 0x4 by the grade's testbench and as 0x14 by check ``metal_revision`` of the patched testbench, on the RTL and on the changed netlist (the sign-off's ``gatesim``); the grade's equivalence check; the change's ``frozen`` check and ``make meco-figures``, which shows only bit 0's tie pins rewired.
