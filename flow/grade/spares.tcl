@@ -85,6 +85,8 @@ proc find_place {x y width box} {
     return $best
 }
 
+# FIRM is fixed for every placer and is written as FIXED in the DEF. The
+# layout tool takes no FIXED here.
 proc place_fixed {inst place} {
     lassign $place row_name left bottom orient
     $inst setOrient $orient
