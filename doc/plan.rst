@@ -489,6 +489,31 @@ Footprint and test
 
 The floorplan script is the released one. Its die, macros and pins depend only on the settings and the ports, so they come out as in the 1.45 GHz block. The sign-off's ``frozen`` check holds ports, pins, pin order and outline to ``tsu_eco2``'s final DEF. ``make grade-footprint`` holds the macros (master, origin, orientation, FIXED) and every M9 supply pin shape to the same DEF. The sixteen scan chains are stitched by location in this layout, no chain mixes clocks, and ``make grade-scan-sim`` shifts through every chain against the table traced from the grade's netlist.
 
+Release 1.3: spare cells and a metal-only change
+================================================
+
+A change after tape-out should cost metal masks only. Release 1.3 gives the grade a second revision that is ready for such changes, and takes the first one on it as ``tsu_1600_meco``. ``tsu``, ``tsu_eco`` and ``tsu_eco2`` do not change, and release 1.2's grade stays buildable from its release commit.
+
+Metal revision
+--------------
+
+CONFIG bits 7:4 carry a metal revision, 0 on the base. Each bit comes from ``tsu_revision_bit``, which instantiates a TIEHIx1 and a TIELOx1 and reads the TIELO while its parameter is 0. Synthesis keeps both cells and their nets (``set_dont_touch``), and the read logic stands in the base, so a new revision is one rewire from a TIELO to the TIEHI beside it. The spare stage fixes each pair side by side in the north-west corner, next to the AHB slave's read data registers. Simulation takes the cells from sim/tie_cells.v, the equivalence reference from the kit's Liberty and the register proof from a stub.
+
+Spare clusters
+--------------
+
+A cluster holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AND2x2 and one OR2x2 in LVT, tied through its own TIEHIx1 and TIELOx1, 14 cells in one row with open outputs. It holds no flop, because the scan swap, the chain stitching and the register proof take every flop as a scanned register, so a sequential change needs base layers. flow/grade/spares.tcl runs after the grid and before global placement. It reads the rows, cut at the macro halos, and counts the standard-cell area of each tile of about 20 um. A cluster goes into a tile each time the count passes 400 um2, or 200 um2 in the east band and the north-west corner, where the result registers and the AHB slave sit. Clusters are then added where a row lies more than 20 um from every cluster, the farthest first, and the 0.86 um gaps between the halves of each hot table are closed to placement, since no cluster fits there. The clusters are FIRM (written as FIXED) and ``dont_touch``, so no later step moves, resizes or buffers them.
+
+Timing room for the change
+--------------------------
+
+The change sits at the D input of the ten S7 error registers, which need at least 50 ps of setup slack at SS in the base. Placed freely, they lay up to 80 um from their valid registers, whose D carries the late reset. Each pipe's five error and five valid registers are therefore held in an inclusive region of 5.4 um at the east edge beside their outputs, with a cluster of their own. The layout stages time the ten error registers with 50 ps more setup uncertainty than the constraints give, which the sign-off does not read.
+
+The change
+----------
+
+D_new = D_old OR (D of the S7 valid register AND NOT live), where both D nets already carry the reset and NOT live is the live snapshot register's QN. flow/meco.tcl takes, for each error register, the AND2 and the OR2 of the nearest cluster that has both, and a BUFx2 beside the snapshot register, so that QN, which also starts the late accept paths, sees only one more input. It moves revision bit 0's readers to its TIEHI, removes the wires of every net whose pins changed and routes them again incrementally. It adds, removes, moves and resizes no cell and stops if any cell moved. The locked limits hold base layers, clock tree, ports, pins, pin order and outline to the grade's final DEF.
+
 Size
 ====
 

@@ -481,7 +481,7 @@ Scan mode is proved by neither this check nor the equivalence check, and rests o
 Continuous integration
 ======================
 
-CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` first builds the updated kit and the patched sources of releases 1.1 and 1.2, then runs three lists of targets side by side, the RTL checks, the layout of the released levels and the layout of the 1.6 GHz grade, each in the order below, and last the checks that read every level. It fails when any target fails. A target whose name ends in ``-bad`` or ``-mutant`` runs a check on a bad input and passes only when that check fails for the expected reason.
+CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` first builds the updated kit and the patched sources of releases 1.1, 1.2 and 1.3, then runs three lists of targets side by side, the RTL checks, the layout of the released levels and the layout of the 1.6 GHz grade with its metal change, each in the order below, and last the checks that read every level. It fails when any target fails. A target whose name ends in ``-bad`` or ``-mutant`` runs a check on a bad input and passes only when that check fails for the expected reason.
 
 .. list-table:: RTL checks (``make test-function``)
    :header-rows: 1
@@ -500,6 +500,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``eco2-bench-base``, ``eco2-bench-bad``, ``eco2-counter-sim``, ``eco2-counter-sim-bad``, ``eco2-flags-sim``, ``eco2-flags-sim-bad``
    * - Release 1.2: the sign-off command's lock, design and bench checks with ``clk`` at 625 ps, the wait states at exactly 625 ps with their bad case and the surviving mutant, and STATUS bit 3 with its bad case
      - ``grade-function``, ``grade-ahb-sim``, ``grade-ahb-sim-bad``, ``grade-ahb-sim-mutant``, ``commit-answer-sim``, ``commit-answer-sim-bad``
+   * - Release 1.3: the metal change's patched model, the sign-off command's lock, design and bench checks on its patched RTL, and its testbench on the grade's RTL and on a copy with the draft's reset term, both of which must fail in the new checks alone
+     - ``meco-model-selftest``, ``meco-function``, ``meco-bench-base``, ``meco-bench-bad``
 
 .. list-table:: Layout of the released levels (``make test-layout``)
    :header-rows: 1
@@ -536,6 +538,10 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``grade``, ``grade-gate``
    * - The routed netlist proved equal to the grade's RTL, and the scan shift through every chain
      - ``grade-equivalence``, ``grade-scan-sim``
+   * - Release 1.3: the spare clusters on the placed and routed DEFs, and the check's bad case with one cluster removed
+     - ``grade-spare-check``, ``grade-spare-check-bad``
+   * - Release 1.3: the metal change on the grade's routed database, its netlist proved equal to the patched RTL and different from the grade's, the scan shift through every chain, its spare clusters with some in use, and its figures
+     - ``meco``, ``meco-equivalence``, ``meco-scan-sim``, ``meco-spare-check``, ``meco-figures``
 
 .. list-table:: Every level (``make test-levels``)
    :header-rows: 1
@@ -544,11 +550,11 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - Targets
    * - The grade's SLVT share, instance count, banned cells and footprint against the 1.45 GHz block, and the footprint check's bad case
      - ``grade-layout-checks``, ``grade-footprint-bad``
-   * - Every register's next state of all four routed netlists proved against their RTL
+   * - Every register's next state of all five routed netlists proved against their RTL
      - ``register-proof``
    * - The router's DRC markers over the whole die of every level
      - ``drc-count``, ``drc-count-bad``
-   * - Bad inputs of the pictures, then the hand-off views of all four designs with their checks
+   * - Bad inputs of the pictures, then the hand-off views of all five designs with their checks
      - ``pictures-bad``, ``views``, ``views-check-bad``
 
 The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. The README gives the time that CI takes.
