@@ -419,21 +419,21 @@ Release 1.2: the 1.6 GHz grade
 Power and current
 -----------------
 
-Each SRAM is counted at 4.42 mW, its 4 mW at 690 ps scaled to 625 ps. The block draws 246.48 mW in the testbench workload, against 223.27 mW for the 1.45 GHz block, which is about 352 mA on each rail at 0.7 V against 319 mA, 10% more (run r11). The chip's drop above the block's M9 pins grows with that current, and must be budgeted for it.
+Each SRAM is counted at 4.42 mW, its 4 mW at 690 ps scaled to 625 ps. The block draws 246.48 mW in the testbench workload, against 223.27 mW for the 1.45 GHz block, which is about 352 mA on each rail at 0.7 V against 319 mA, 10% more (run r11). Release 1.3's second revision draws 246.63 mW and its metal change 246.68 mW, with the same drop (run r17). The chip's drop above the block's M9 pins grows with that current, and must be budgeted for it.
 
 The grade's grid below M9 has one more M7 pair at x = 9.3 and 10.4 um and three more M8 pairs at y = 59.4, 81.0 and 147.4 um (``VSS``, with ``VDD`` 3.2 um above), where the drop of the 1.45 GHz grid peaked. Its own static drop is 1.55% on ``VDD`` and 1.65% on ``VSS`` with ideal supplies on its 24 M9 straps (run r11), which leaves the chip 0.95% (6.7 mV) on ``VDD`` and 0.85% (6.0 mV) on ``VSS`` down to the pins.
 
 Timing model and crossing
 -------------------------
 
-The Liberty models at SS, TT and FF are written from the grade's layout and constraints, one corner a session, and hold the same 1,398 pins. Against flat timing on 1,394 ports they agree within -0.84 ps for setup and -0.33 ps for hold at SS (``make views``). The chip must time the grade with its own models, because every arc differs from the 1.45 GHz block's.
+The Liberty models at SS, TT and FF are written from the grade's layout and constraints, one corner a session, and hold the same 1,398 pins. Against flat timing on 1,394 ports they agree within -0.84 ps for setup and -0.33 ps for hold at SS (``make views``). The chip must time the grade with its own models, because every arc differs from the 1.45 GHz block's. The models of release 1.3's second revision and of its metal change agree with flat timing within -0.84 ps for setup and -0.37 ps for hold at SS (``make views`` in CI on commit 06020a7), and each level must be timed with its own.
 
-The crossing delay d is 276.9 ps at SS (142.8 ps for the request, 134.1 ps for the acknowledge), against 302.2 ps in ``tsu_eco2``. With ``clk`` at 625 ps an access alone takes 4 + floor(3,401.9 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,151.9 / 2,000) = 7, as given in "Register crossing wait states". ``scan_en`` reaches its 10,968 SE pins at 335.5 ps at the latest at SS (slew 39.7 ps, 15 cells deep), and the port's load is 3.60 fF.
+The crossing delay d is 276.9 ps at SS (142.8 ps for the request, 134.1 ps for the acknowledge), against 302.2 ps in ``tsu_eco2``. With ``clk`` at 625 ps an access alone takes 4 + floor(3,401.9 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,151.9 / 2,000) = 7, as given in "Register crossing wait states". ``scan_en`` reaches its 10,968 SE pins at 335.5 ps at the latest at SS (slew 39.7 ps, 15 cells deep), and the port's load is 3.60 fF. These figures are release 1.2's layout and were not measured again on the second revision.
 
 Scan chains
 -----------
 
-The chains are stitched by location in the grade's own layout, so their lengths and polarities differ from both 1.45 GHz tables. The table is traced from the grade's netlist by tests/scan_chains.py, and ``make grade-scan-sim`` passes every chain. The chains hold all 9,537 flops, and the longest takes 630 shifts, 6.3 us a pattern at 10 ns.
+The chains are stitched by location in the grade's own layout, so their lengths and polarities differ from both 1.45 GHz tables. The table is traced from the grade's netlist by tests/scan_chains.py, and ``make grade-scan-sim`` passes every chain. The chains hold all 9,537 flops, and the longest takes 630 shifts, 6.3 us a pattern at 10 ns. Release 1.3's second revision was stitched anew, and its chains, traced by ``make grade-scan-sim``, have the same lengths and polarities as the table below, while the flops in them differ. The metal change leaves them as they are.
 
 .. list-table::
    :header-rows: 1

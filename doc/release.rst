@@ -2,6 +2,157 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 makes the 1.6 GHz grade ready for changes after tape-out and proves it with one. ``tsu_1600`` is now its second revision: release 1.2's grade with spare-cell clusters in its standard-cell area and a metal revision field in CONFIG bits 7:4, laid out and signed off again against the same locked limits. ``tsu_1600_meco`` is the first late change asked of the grade, made in the metal layers alone with those spare cells: a lookup to a table that is not live now answers with its error bit high, and CONFIG reads 0x14. The plan's section "Release 1.3: spare cells and a metal-only change on the 1.6 GHz grade" describes both. ``tsu``, ``tsu_eco`` and ``tsu_eco2`` do not change. Release 1.2's grade stays buildable from its release commit, 1eec8dc.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - The revision field: a wrapper of a TIEHI and a TIELO for each bit, its simulation model and the grade's patch
+     - grade/revision.patch, sim/tie_cells.v, grade/design.json
+   * - Spare clusters, the revision's tie pairs and a column of S7 error and valid registers per pipe, placed before global placement, and the flow's 50 ps of setup room on the error registers
+     - flow/grade/spares.tcl, flow/grade/error_room.tcl, flow/grade/settings.tcl, flow/grade.mk
+   * - The change's RTL, model and testbench patches, applied by make to a copy, and its design description
+     - meco/, flow/meco.mk
+   * - The scripted metal-only change on the grade's routed database
+     - flow/meco.tcl
+   * - Sign-off configuration, with the locked limits of the change
+     - signoff/tsu_1600_meco.toml, signoff/tsu_1600_meco.limits.toml
+   * - The project's checks: spare clusters, the change's figures, equivalence, bench runs outside the sign-off
+     - checks/spare_cells.py, checks/meco_figures.py, checks/grade_checks.mk, tools/meco_equivalence.mk, tools/meco_sim.mk
+
+The layouts are build/tsu_1600/final/ and build/tsu_1600_meco/final/, and ``make views`` builds both levels' hand-off views. The integration notes, section "Release 1.3: metal-only change on the 1.6 GHz grade", say what integration and firmware see.
+
+Spare cells
+-----------
+
+Each cluster holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AND2x2 and one OR2x2 in LVT, with a TIEHIx1 and a TIELOx1 that tie every input, 14 cells with open outputs and no flop. The clusters are placed and fixed before global placement and are never moved or resized. One cluster stands for each 400 um2 of standard-cell area on tiles of about 20 um, and for each 200 um2 in the east band and the north-west corner, one stands in each pipe's column of S7 error registers, and more stand where a row lies over 20 um from every cluster. The standard-cell area runs in channels about 12 um wide between the tables, so the reach sets the count: 77 clusters and 1,078 cells, 2.16% of the placed instances, where the plan estimated about 55 and 1.6% from the area alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Standard-cell area
+     - Clusters
+     - One cluster per
+   * - east band (30 um)
+     - 4,417 um2
+     - 22
+     - 201 um2
+   * - north-west corner (40 um)
+     - 957 um2
+     - 5
+     - 191 um2
+   * - elsewhere
+     - 11,454 um2
+     - 50
+     - 229 um2
+
+No standard cell lies more than 18.9 um from a cluster (``make grade-spare-check``), because the 0.86 um gaps between the halves of each hot table, where no cluster fits, are closed to placement. The ten S7 error registers keep +96.0 to +147.7 ps of setup slack at SS on the flow's extraction (run r15), against the 50 ps that the plan keeps for one spare gate and its detour.
+
+The metal-only change
+---------------------
+
+At each of the ten S7 error registers the change makes D_new = D_old OR (D of the S7 valid register AND NOT live), with the AND2 and the OR2 of the nearest cluster that has both and a spare BUFx2 beside the live snapshot register, whose QN also starts the late accept paths. Revision bit 0 moves its three readers from its TIELO to the TIEHI beside it. flow/meco.tcl does this on the grade's routed and filled database and routes only the nets whose pins changed. It adds, removes, moves and resizes no cell, which the script and the sign-off's ``frozen`` check both find (run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsu_1600_meco``
+   * - spare cells used
+     - 30 of 1,078: 10 BUFx2, 10 AND2x2, 10 OR2x2; 20 in the east band, 10 elsewhere
+   * - spare cells left
+     - 1,048: 154 INVx2, 144 BUFx2, 154 NAND2x1, 154 NOR2x1, 77 AOI22x1, 77 OAI22x1, 67 AND2x2, 67 OR2x2, 77 TIEHIx1, 77 TIELOx1
+   * - nets rerouted
+     - 154: 88 whose pins changed (30 of them new) and 66 that the router moved
+   * - layers whose wires or vias changed
+     - M1 to M7 and V1 to V6, a mask count of 13; no base layer
+   * - setup slack at the ten error D pins, flow's extraction at SS
+     - +103.4 to +172.6 ps (base +96.0 to +147.7 ps)
+
+The router took every layer it needed for the 30 new nets and moved 66 of their neighbours, so the change touches all thirteen masks from M1 to M7. A change that must keep some layers would route its nets as special wires in a scratch session and splice them in, which flow/meco.tcl does not do.
+
+Sign-off
+--------
+
+Run r17 signed off both levels in the project's folder. ``tsu_1600`` passed every check, ``record`` included, and ``tsu_1600_meco`` every check but ``record``, since runs/signoff.csv held no row of it yet. Run r18 rebuilt all five levels from a clean clone and recorded them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsu_1600``, second revision
+     - ``tsu_1600_meco``
+   * - setup WNS, func at SS, TT and FF
+     - +30.0, +105.8, +137.9 ps
+     - +31.9, +105.4, +137.6 ps
+   * - setup WNS, shift at SS
+     - +201.5 ps
+     - +201.5 ps
+   * - hold WNS at SS, TT and FF
+     - +28.5, +16.0, +9.4 ps
+     - +28.5, +16.0, +9.4 ps
+   * - static IR drop, VDD and VSS
+     - 1.55%, 1.65%
+     - 1.55%, 1.65%
+   * - workload power
+     - 246.63 mW
+     - 246.68 mW
+   * - placed instances, utilization, SLVT share
+     - 49,938, 65.2%, 7.4%
+     - 49,938, 65.2%, 7.4%
+   * - coverage; mutants caught
+     - 100%, 100%; 29 of 30, 20 of 20
+     - 100%, 100%; 30 of 30, 20 of 20
+   * - router DRC over the whole die; register proof points
+     - 0; 12,665
+     - 0; 12,665
+
+The grade's worst setup path runs from ``scan_in[9]`` through hold buffers to the first flop of its chain, about 10 ps below release 1.2's because the chains were stitched anew. The equivalence check proves the changed netlist equal to the patched RTL and finds it different from the grade's RTL at ``p0_rsp_hot_error[1]``, and the sign-off's ``equiv`` check proves it equal to the patched RTL's own synthesis. The patched testbench reads CONFIG as 0x14 on the RTL and on the changed netlist (``gatesim``), and the grade's testbench reads 0x4. The scan shift passes through all 16 chains of both netlists, which the change did not touch.
+
+The deck's sample
+-----------------
+
+Release 1.2's grade held 3,689 more V7.M8.AUX.2 markers than ``tsu``. They were traced in run r14's report. Each marker is one V7 cut of a power via between M7 and M8, and every V7 cut in the sampled windows has exactly one marker on both levels, because the rule expects a V7 as wide as the M8 across it and a 32 nm cut under a 1.6 um strap never is. A whole crossing of M7 and M8 therefore gives 147 markers (its 21 by 7 cuts). The straps that run r11 added use the same via as the 1.45 GHz mesh, since flow/grade/pdn.tcl adds them to the same core grid and joins M7 to M8 with the released command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source of the extra markers (run r14)
+     - Windows
+     - Markers
+   * - the three added M8 pairs over the M7 straps (23 vias, 19 of them whole)
+     - 14
+     - 3,171
+   * - the added M7 pair under the M8 mesh (5 vias, 2 of them whole)
+     - 4
+     - 483
+   * - mesh crossings in windows drawn for one level only (623 on the grade, 588 on ``tsu``)
+     - 8
+     - 35
+
+The two draws share 77 of their 84 windows, and the mesh crossings there give 8,635 markers on both levels. Every whole crossing gives 147 markers, whether its straps were added or belong to the mesh. The added grid has one shape of its own: the VDD M7 straps run up to 152.16 um to reach the north VDD strap, so the vias there sit at the M7 strap ends, with the same 147 cuts. No M7 rule and no other V7 rule marks anything in the sample. The pairs therefore add nothing that a stock block's mesh lacks, and the grid was left as it is.
+
+The second revision's sample holds 57,483 markers of 14 stock rules (run r17). Two are new on the grade. All 160 markers of LIG.LISD.S.7 lie inside the clusters' TIEHIx1 and TIELOx1 cells, 80 each, so they come with the kit's own tie cells. GATE.S.1 has 781 markers, none of them in a cluster or at a revision tie pair, against none on release 1.2's grade and 44 on ``tsu``, and their cause was not traced.
+
+Known to be open
+----------------
+
+* The spare clusters number 77 and take 2.16% of the instances, where the plan estimated 55 and 1.6%, because the 20 um reach across the channels needs more clusters than the area rule gives.
+* The change touches all masks from M1 to M7. The router moved 66 nets whose pins did not change.
+* A sequential change needs base layers, since the clusters hold no flop.
+* The sign-off's mutant check of ``tsu_1600`` still counts the AHB settle-counter survivor, because the grade runs release 1.1's bench. The change's bench catches it.
+* GATE.S.1's 781 markers in the second revision's sample are not traced.
+* Release 1.2's open items still stand: the DRC sample of 84 windows, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and power and drop resting on the SRAMs' typical-only views.
+
 Release 1.2
 ===========
 

@@ -142,3 +142,30 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 64.9%
      - r14_release_repeat.rst
+   * - r15
+     - the grade's second revision, with spare clusters and the error register columns, through detailed route, last repair and GDS (flow's figures)
+     - +28.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65%
+     - r15_grade_spares.rst
+   * - r16
+     - the metal-only change ``tsu_1600_meco`` on r15's routed database, spare cells only (flow's figures)
+     - +29.0
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65%
+     - r16_metal_change.rst
+   * - r17
+     - sign-off of r15 and r16 in the project's folder: SIGNOFF PASS on ``tsu_1600``, every check but ``record`` on ``tsu_1600_meco`` (sign-off figures of the grade)
+     - +30.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65.2%
+     - r17_release13_signoff.rst
