@@ -141,7 +141,7 @@ Release 1.2's grade held 3,689 more V7.M8.AUX.2 markers than ``tsu``. They were 
 
 The two draws share 77 of their 84 windows, and the mesh crossings there give 8,635 markers on both levels. Every whole crossing gives 147 markers, whether its straps were added or belong to the mesh. The added grid has one shape of its own: the VDD M7 straps run up to 152.16 um to reach the north VDD strap, so the vias there sit at the M7 strap ends, with the same 147 cuts. No M7 rule and no other V7 rule marks anything in the sample. The pairs therefore add nothing that a stock block's mesh lacks, and the grid was left as it is.
 
-The second revision's sample holds 57,483 markers of 14 stock rules (run r17). Two are new on the grade. All 160 markers of LIG.LISD.S.7 lie inside the clusters' TIEHIx1 and TIELOx1 cells, 80 each, so they come with the kit's own tie cells. GATE.S.1 has 781 markers, none of them in a cluster or at a revision tie pair, against none on release 1.2's grade and 44 on ``tsu``, and their cause was not traced.
+The second revision's sample holds 57,483 markers of 14 stock rules (run r17). Two are new on the grade. All 160 markers of LIG.LISD.S.7 lie inside the clusters' TIEHIx1 and TIELOx1 cells, 80 each, so they come with the kit's own tie cells. GATE.S.1 has 781 markers, none of them in a cluster or at a revision tie pair, against none on release 1.2's grade and 44 on ``tsu``. 709 of them lie in one 5 um square at the south-east corner (x 245 to 250 um, y 10 to 15 um) among repair buffers, taps and fill, and their cause was not traced.
 
 Known to be open
 ----------------
