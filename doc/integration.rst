@@ -476,4 +476,4 @@ CONFIG reads 0x14 after the change, ``HOT_TABLES`` in bits 2:0 and metal revisio
 Later changes
 -------------
 
-The spare clusters hold combinational cells and tie cells but no flop, because the scan swap, the chain stitching and the register proof take every flop as a scanned register clocked from a port or a clock gate, and a tied-off flop on no chain would break full scan. A later change that needs a new register, or a change to a chain, therefore needs new base layers. In metal alone, only the logic between existing registers can be changed, through spare gates. After this change 1,048 of the 1,078 spare cells are left in 77 clusters (run r16), and a next revision moves one of CONFIG bits 5 to 7, or bit 4 back, by the same rewire at its own tie pair.
+The spare clusters hold combinational cells and tie cells but no flop, because the scan swap, the chain stitching and the register proof take every flop as a scanned register clocked from a port or a clock gate, and a tied-off flop on no chain would break full scan. A later change that needs a new register, or a change to a chain, therefore needs new base layers. In metal alone, only the logic between existing registers can be changed, through spare gates. After this change 1,048 of the 1,078 spare cells are left in 77 clusters (run r16), and a next revision number is set by the same rewire at the tie pair of each CONFIG bit 4 to 7 that changes.
