@@ -22,19 +22,37 @@ tsu_1600,bench_latency_cold_local_cycles,7
 tsu_1600,bench_latency_cold_remote_cycles,7
 tsu_1600,bench_latency_hot_cycles,7
 tsu_1600,bench_pipe_results_per_kcycle,4500
-tsu_1600,cell_area_um2,6394.54
+tsu_1600,cell_area_um2,6511.3
 tsu_1600,core_area_um2,37365.3
 tsu_1600,die_area_um2,39102.5
 tsu_1600,excepted_endpoints,316
 tsu_1600,exceptions,14
-tsu_1600,hold_slack_ns,0.009059
+tsu_1600,hold_slack_ns,0.009373
 tsu_1600,max_delays_ns,0.625
 tsu_1600,period_ns,0.625
-tsu_1600,power_mw,246.477
-tsu_1600,setup_slack_ns,0.040636
-tsu_1600,synth_cells,28459
-tsu_1600,timed_endpoints,47298
-tsu_1600,wire_length_um,511545
+tsu_1600,power_mw,246.632
+tsu_1600,setup_slack_ns,0.029993
+tsu_1600,synth_cells,28335
+tsu_1600,timed_endpoints,47312
+tsu_1600,wire_length_um,508568
+tsu_1600_meco,bench_cycles,20113
+tsu_1600_meco,bench_latency_cold_local_cycles,7
+tsu_1600_meco,bench_latency_cold_remote_cycles,7
+tsu_1600_meco,bench_latency_hot_cycles,7
+tsu_1600_meco,bench_pipe_results_per_kcycle,4500
+tsu_1600_meco,cell_area_um2,6511.3
+tsu_1600_meco,core_area_um2,37365.3
+tsu_1600_meco,die_area_um2,39102.5
+tsu_1600_meco,excepted_endpoints,316
+tsu_1600_meco,exceptions,14
+tsu_1600_meco,hold_slack_ns,0.009373
+tsu_1600_meco,max_delays_ns,0.625
+tsu_1600_meco,period_ns,0.625
+tsu_1600_meco,power_mw,246.676
+tsu_1600_meco,setup_slack_ns,0.031879
+tsu_1600_meco,synth_cells,28549
+tsu_1600_meco,timed_endpoints,47312
+tsu_1600_meco,wire_length_um,510202
 tsu_eco,bench_cycles,18272
 tsu_eco,bench_latency_cold_local_cycles,7
 tsu_eco,bench_latency_cold_remote_cycles,7
