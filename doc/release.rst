@@ -83,7 +83,7 @@ The router took every layer it needed for the 30 new nets and moved 66 of their 
 Sign-off
 --------
 
-Run r17 signed off both levels in the project's folder. ``tsu_1600`` passed every check, ``record`` included, and ``tsu_1600_meco`` every check but ``record``, since runs/signoff.csv held no row of it yet. Run r18 rebuilt all five levels from a clean clone and recorded them.
+Run r17 signed off both levels in the project's folder. ``tsu_1600`` passed every check, ``record`` included, and ``tsu_1600_meco`` every check but ``record``, since runs/signoff.csv held no row of it yet. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 59a36aa (run r18) then rebuilt all five levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 4,477 s. All five end SIGNOFF PASS, every own check passes, the released levels' rows of runs/signoff.csv stay as they were, and the grade's and the change's figures equal run r17's. The recorded rows are commit ea27a1f.
 
 .. list-table::
    :header-rows: 1

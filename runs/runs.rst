@@ -169,3 +169,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 65.2%
      - r17_release13_signoff.rst
+   * - r18
+     - sign-off of all five levels from a clean clone of 59a36aa (``make signoff --record``, three runs at a time): SIGNOFF PASS on each, every own check passing (sign-off figures of the grade)
+     - +30.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65.2%
+     - r18_five_level_signoff.rst
