@@ -127,10 +127,10 @@ signoff: finish eco eco2 grade meco
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
 	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
 	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
-		commit-answer-sim commit-answer-sim-bad grade-spare-check grade-spare-check-bad; \
+		commit-answer-sim commit-answer-sim-bad grade-spare-check grade-spare-check-bad grade-error-slack grade-error-slack-bad; \
 		echo $$? > $(SIGNOFF_OUT)/grade_checks.status
 	-$(MAKE) meco-signoff-checks meco-scan-sim meco-equivalence meco-spare-check meco-figures meco-bench-base \
-		meco-bench-bad meco-model-selftest; \
+		meco-bench-bad meco-model-selftest meco-error-slack; \
 		echo $$? > $(SIGNOFF_OUT)/meco_checks.status
 	-$(MAKE) register-proof drc-count; echo $$? > $(SIGNOFF_OUT)/levels_checks.status
 	@status=0; for part in $(SIGNOFF_PARTS); do \

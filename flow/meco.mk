@@ -76,3 +76,30 @@ meco: $(TSU_MECO_BUILD)/final/$(TSU_TOP).odb $(TSU_MECO_BUILD)/final/$(TSU_TOP).
 meco-scan-sim: meco
 	$(MAKE) scan-sim SCAN_SIM_DIR=build/scan_sim_meco SCAN_SIM_NETLIST=$(TSU_MECO_BUILD)/final/$(TSU_TOP).v \
 		SCAN_SIM_REPORT=$(TSU_1600_BUILD)/reports/scan_chains.txt
+
+# Setup slack of the ten S7 error D pins at SS on each level's sign-off
+# parasitics, which the sign-off's own report does not list. The base must
+# keep 50 ps on each for one spare gate, and the change must not go below 0.
+# The bad case asks the base for 250 ps, which no pin has.
+.PHONY: grade-error-slack grade-error-slack-bad meco-error-slack
+ERROR_SLACK_GRADE = $(GRADE_ENV) FLOW_IN=$(TSU_1600_BUILD)/final/$(TSU_TOP) \
+	ERROR_SPEF_DIR=$(SIGNOFF_OUT)/tsu_1600/parasitics ERROR_SLACK_NAME=signoff
+
+grade-error-slack:
+	$(call run_grade_stage,error_slack,$(ERROR_SLACK_GRADE) ERROR_SLACK_MIN=50 $(PNR) flow/grade/error_slack.tcl)
+	@cat $(TSU_1600_BUILD)/reports/signoff_error_slack.txt
+	@grep '^error slack:' $(TSU_1600_BUILD)/logs/error_slack.log
+
+grade-error-slack-bad:
+	@mkdir -p $(TSU_1600_BUILD)/logs
+	@if $(ERROR_SLACK_GRADE)_bad ERROR_SLACK_MIN=250 $(PNR) flow/grade/error_slack.tcl \
+		> $(TSU_1600_BUILD)/logs/error_slack_bad.log 2>&1; then \
+		echo "grade-error-slack-bad: a 250 ps floor passed"; exit 1; fi
+	@grep 'of the ten D pins below 250 ps' $(TSU_1600_BUILD)/logs/error_slack_bad.log
+
+meco-error-slack:
+	$(call run_meco_stage,error_slack,$(MECO_ENV) FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_IN=$(TSU_MECO_BUILD)/final/$(TSU_TOP) \
+		ERROR_SPEF_DIR=$(SIGNOFF_OUT)/tsu_1600_meco/parasitics ERROR_SLACK_NAME=signoff ERROR_SLACK_MIN=0 \
+		$(PNR) flow/grade/error_slack.tcl)
+	@cat $(TSU_MECO_BUILD)/reports/signoff_error_slack.txt
+	@grep '^error slack:' $(TSU_MECO_BUILD)/logs/error_slack.log
