@@ -281,7 +281,7 @@ The plan for the spare cells of the grade's second revision and for the metal-on
      - Two or three spare gates in series on the late uncorrectable input cost 40 to 90 ps at SS, against +40.6 ps worst in release 1.2, and a metal-only change cannot resize or buffer to win it back.
      - serious
      - One gate on the late input. The base keeps at least 50 ps on the ten S7 error D pins, which stand in a column per pipe at the east edge with a cluster beside them, and NOT live reaches them through a spare buffer beside its snapshot register.
-     - The base's slack on the ten D pins (+96.0 to +147.7 ps on the flow's extraction, run r15); the sign-off's ``slack`` check of ``tsu_1600_meco`` at SS (run r17).
+     - ``make grade-error-slack`` on the base's sign-off parasitics (+146.4 to +196.8 ps on run r18's, failing below 50 ps) and ``make meco-error-slack`` on the change's (+102.4 to +174.5 ps); the sign-off's ``slack`` check of ``tsu_1600_meco`` at SS (runs r17 and r18).
    * - H4
      - The cluster as drafted held 15 cells with a flop, and the counts (45 clusters, 630 cells, 1.3%) did not follow from the region sizes. A 20 um grid means about 20 um of routing to a cluster.
      - minor

@@ -55,7 +55,7 @@ Each cluster holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, o
      - 50
      - 229 um2
 
-No standard cell lies more than 18.9 um from a cluster (``make grade-spare-check``), because the 0.86 um gaps between the halves of each hot table, where no cluster fits, are closed to placement. The ten S7 error registers keep +96.0 to +147.7 ps of setup slack at SS on the flow's extraction (run r15), against the 50 ps that the plan keeps for one spare gate and its detour.
+No standard cell lies more than 18.9 um from a cluster (``make grade-spare-check``), because the 0.86 um gaps between the halves of each hot table, where no cluster fits, are closed to placement. The ten S7 error registers keep +146.4 to +196.8 ps of setup slack at SS on the sign-off's parasitics of run r18 (``make grade-error-slack``, which fails below 50 ps), against the 50 ps that the plan keeps for one spare gate and its detour.
 
 The metal-only change
 ---------------------
@@ -75,8 +75,8 @@ At each of the ten S7 error registers the change makes D_new = D_old OR (D of th
      - 154: 88 whose pins changed (30 of them new) and 66 that the router moved
    * - layers whose wires or vias changed
      - M1 to M7 and V1 to V6, a mask count of 13; no base layer
-   * - setup slack at the ten error D pins, flow's extraction at SS
-     - +103.4 to +172.6 ps (base +96.0 to +147.7 ps)
+   * - setup slack at the ten error D pins at SS
+     - +102.4 to +174.5 ps on run r18's sign-off parasitics (base +146.4 to +196.8 ps)
 
 The router took every layer it needed for the 30 new nets and moved 66 of their neighbours, so the change touches all thirteen masks from M1 to M7. A change that must keep some layers would route its nets as special wires in a scratch session and splice them in, which flow/meco.tcl does not do.
 

@@ -71,4 +71,4 @@ On the flow's extraction with the updated rules (``grade_eco`` figures)::
      - +89.0
      - +41.6
 
-The worst path after routing runs from ``scan_in[8]`` through four hold buffers to a scan input, which the functional mode holds off. The ten error D pins keep +96.0 to +147.7 ps at SS (build/tsu_1600/reports/grade_eco_error_slack.txt), against the 50 ps that the change needs. The routed layout has 49,938 placed instances, 2.16% of them spare cells, 7.40% SLVT and no banned cell, and the router finds no DRC marker over the whole die. The equivalence check proves the routed netlist equal to the patched RTL, the register proof proves all 12,665 points, and the scan shift passes all 16 chains. Run r17 gives the sign-off figures.
+The worst path after routing runs from ``scan_in[8]`` through four hold buffers to a scan input, which the functional mode holds off. The ten error D pins read +96.0 to +147.7 ps at SS in the flow's last report (build/tsu_1600/reports/grade_eco_error_slack.txt), but that session still carried the 50 ps of room, since reading the constraints again does not clear a pin's uncertainty. On the constraints alone and the sign-off's own parasitics of run r18, ``make grade-error-slack`` gives +146.4 to +196.8 ps, against the 50 ps that the change needs. The routed layout has 49,938 placed instances, 2.16% of them spare cells, 7.40% SLVT and no banned cell, and the router finds no DRC marker over the whole die. The equivalence check proves the routed netlist equal to the patched RTL, the register proof proves all 12,665 points, and the scan shift passes all 16 chains. Run r17 gives the sign-off figures.

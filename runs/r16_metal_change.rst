@@ -30,7 +30,7 @@ The first version tapped NOT live at the snapshot register's QN. That register a
      - +0.1 ps
      - +29.0 ps
    * - error D pins at SS, worst
-     - +96.0 ps
+     - +96.0 ps, with the flow's 50 ps room
      - +0.1 ps
      - +103.4 ps
    * - S6 to S7 group at SS
@@ -42,7 +42,7 @@ The first version tapped NOT live at the snapshot register's QN. That register a
      - +8.2 ps
      - +9.9 ps
 
-The S6 to S7 group lost 11 ps at the valid registers, whose D nets now also reach an AND2. Hold only gained, so no spare buffer went to hold.
+The base's figure of the error D pins still carries the flow's 50 ps of room (run r15). On the constraints alone and each level's sign-off parasitics of run r18, the worst error D pin has +146.4 ps in the base and +102.4 ps after the change (``make grade-error-slack``, ``make meco-error-slack``), so the change costs 22 to 56 ps a pin, more than the plan's 20 to 30 ps, and every pin keeps over 100 ps. The S6 to S7 group lost 11 ps at the valid registers, whose D nets now also reach an AND2. Hold only gained, so no spare buffer went to hold.
 
 Layers and nets
 ===============

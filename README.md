@@ -71,7 +71,7 @@ doc/release.rst lists every open item, and doc/verification.rst says what each p
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 06020a7 with an empty HOME in about 1,160 s (19 minutes), beside the metal change's sign-off run of r17, which held four cores.
+The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit ea27a1f with an empty HOME in 1,069 s (18 minutes), beside the grade's release check of run r18, which held four cores.
 
 | Target | What it does |
 |---|---|
@@ -86,6 +86,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It builds the 
 | `make grade-ahb-sim`, `make commit-answer-sim` | the AHB wait states at exactly 625 ps, and STATUS bit 3 after a commit and after each reset |
 | `make meco-sources`, `make meco`, `make meco-figures` | release 1.3's patched sources in `build/tsu_1600_meco/src/`, the metal-only change in `build/tsu_1600_meco/`, and its spare cells, layers and nets |
 | `make grade-spare-check`, `make meco-equivalence`, `make meco-scan-sim`, `make meco-bench-base` | the spare clusters, the change's netlist against the patched RTL, its scan shift, and its testbench on the grade's RTL |
+| `make grade-error-slack`, `make meco-error-slack` | setup slack of the ten S7 error D pins on each level's sign-off parasitics, at least 50 ps on the grade |
 | `make views` | the hand-off views of all five designs in `build/views/`, with their checks |
 | `make model` | both model checks of the commit protocol (outside CI, about two minutes) |
 | `make signoff` | every level from a clean build to GDS, its whole sign-off run (three at a time), then the project's checks and simulations |
