@@ -55,7 +55,7 @@ Each cluster holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, o
      - 50
      - 229 um2
 
-No standard cell lies more than 18.9 um from a cluster (``make grade-spare-check``), because the 0.86 um gaps between the halves of each hot table, where no cluster fits, are closed to placement. The ten S7 error registers keep +146.4 to +196.8 ps of setup slack at SS on the sign-off's parasitics of run r18 (``make grade-error-slack``, which fails below 50 ps), against the 50 ps that the plan keeps for one spare gate and its detour.
+No standard cell lies more than 18.9 um from a cluster (``make grade-spare-check``), because the 0.86 um gaps between the halves of each hot table, where no cluster fits, are closed to placement. The ten S7 error registers keep +146.4 to +196.8 ps of setup slack at SS on the sign-off's parasitics of runs r18 and r19 (``make grade-error-slack``, which fails below 50 ps), against the 50 ps that the plan keeps for one spare gate and its detour.
 
 The metal-only change
 ---------------------
@@ -76,14 +76,14 @@ At each of the ten S7 error registers the change makes D_new = D_old OR (D of th
    * - layers whose wires or vias changed
      - M1 to M7 and V1 to V6, a mask count of 13; no base layer
    * - setup slack at the ten error D pins at SS
-     - +102.4 to +174.5 ps on run r18's sign-off parasitics (base +146.4 to +196.8 ps)
+     - +102.4 to +174.5 ps on the sign-off parasitics of runs r18 and r19 (base +146.4 to +196.8 ps)
 
 The router took every layer it needed for the 30 new nets and moved 66 of their neighbours, so the change touches all thirteen masks from M1 to M7. A change that must keep some layers would route its nets as special wires in a scratch session and splice them in, which flow/meco.tcl does not do.
 
 Sign-off
 --------
 
-Run r17 signed off both levels in the project's folder. ``tsu_1600`` passed every check, ``record`` included, and ``tsu_1600_meco`` every check but ``record``, since runs/signoff.csv held no row of it yet. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 59a36aa (run r18) then rebuilt all five levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 4,477 s. All five end SIGNOFF PASS, every own check passes, the released levels' rows of runs/signoff.csv stay as they were, and the grade's and the change's figures equal run r17's. The recorded rows are commit ea27a1f.
+Run r17 signed off both levels in the project's folder. ``tsu_1600`` passed every check, ``record`` included, and ``tsu_1600_meco`` every check but ``record``, since runs/signoff.csv held no row of it yet. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 59a36aa (run r18) then rebuilt all five levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 4,477 s. All five end SIGNOFF PASS, every own check passes, the released levels' rows of runs/signoff.csv stay as they were, and the grade's and the change's figures equal run r17's. The recorded rows are commit ea27a1f. Run r19 repeated ``make signoff SIGNOFF_FLAGS=--record`` on a replaced machine from a clean clone of commit d3dc897, which adds the error-pin gates to ``make signoff``: all five levels end SIGNOFF PASS again, every own check passes, and runs/signoff.csv came out byte for byte as committed. ``signoff run signoff/tsu_1600.toml --release -j 4`` and ``signoff run signoff/tsu_1600_meco.toml --release -j 4`` then passed side by side in that clone, 30 checks each with ``lock`` and ``record`` (20 of 20) among them, and the change's ``frozen`` check held base layers, clock tree, ports, pins, pin order and outline against the grade's final DEF. Run r18's release check of ``tsu_1600`` had passed as well (1,833 s); its check of ``tsu_1600_meco`` was cut off with the machine.
 
 .. list-table::
    :header-rows: 1

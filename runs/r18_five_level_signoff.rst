@@ -28,4 +28,4 @@ The project's own checks passed on every level, among them: the spare check on t
 Release checks
 ==============
 
-The recorded rows were committed in the clone, and ``signoff run signoff/tsu_1600.toml --release -j 4`` and ``signoff run signoff/tsu_1600_meco.toml --release -j 4`` then ran there one after the other.
+The recorded rows were committed in the clone, and ``signoff run signoff/tsu_1600.toml --release -j 4`` and ``signoff run signoff/tsu_1600_meco.toml --release -j 4`` then ran there one after the other. The first passed: ``SIGNOFF PASS tsu_1600``, 30 passed, ``record`` 20 of 20, in 1,833 s. The second had passed its ``ir`` and ``coverage`` checks when the machine was shut down, and its result was lost with the machine. Run r19 repeated both release checks on a replaced machine.

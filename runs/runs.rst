@@ -178,3 +178,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 65.2%
      - r18_five_level_signoff.rst
+   * - r19
+     - sign-off of all five levels from a clean clone of d3dc897 on a replaced machine (``make signoff --record``), every recorded figure unchanged, then ``--release`` on ``tsu_1600`` and ``tsu_1600_meco`` (sign-off figures of the grade)
+     - +30.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 250.1 x 156.3, 65.2%
+     - r19_replaced_machine_release13.rst

@@ -10,7 +10,7 @@ The picture is the frozen design's final layout (`make floorplan-picture`), with
 
 | Target | Specification | `tsu` | `tsu_eco` | `tsu_eco2` | `tsu_1600` | `tsu_1600_meco` |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, r08 | PASS, r08 | PASS, r08 | PASS, r18 | PASS, r18 |
+| Sign-off | SIGNOFF PASS | PASS, r08 | PASS, r08 | PASS, r08 | PASS, r18 and r19 | PASS, r18 and r19 |
 | Clock `clk` | 690 ps; 625 ps for the grade | 690 ps | 690 ps | 690 ps | 625 ps | 625 ps |
 | Setup slack | no violation | +72.0 ps | +64.7 ps | +45.1 ps | +30.0 ps | +31.9 ps |
 | Hold slack | no violation at SS or FF, both modes | +7.0 ps | +7.2 ps | +7.4 ps | +9.4 ps | +9.4 ps |
@@ -36,13 +36,13 @@ The picture is the frozen design's final layout (`make floorplan-picture`), with
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | same bench | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Register proof points | every one | 12,655 | 12,655 | 12,665 | 12,665 | 12,665 |
 
-Figures come from each level's sign-off report and the project's checks in the run of the first row: run r08 took the three released levels, run r12 all four of release 1.2 and run r18 all five of release 1.3 from a clean clone through one `make signoff`. Run r18 repeats the released levels' figures and those that run r17 gave for the grade's second revision and its metal change in the project's folder. The register proof's figures are those of run r09 and, for the grade's levels, of runs r12 and r15. Setup slack is the functional mode's at SS (0.63 V, 100 C) and hold slack that at FF, where hold is worst, both with 5% OCV. Paths through the SRAMs rest on typical-only timing views, so those slacks, the power and the IR figures (VDD, then VSS) are estimates, with each SRAM at 4 mW (4.42 mW at 625 ps). Latency is given for hot, local cold and remote cold lookups. The port budgets (west requests, commit handshake, east results, AHB-Lite) are held by the sign-off's `sdc` and `slack` checks, at the same picoseconds for both clocks.
+Figures come from each level's sign-off report and the project's checks in the run of the first row: run r08 took the three released levels, run r12 all four of release 1.2 and run r18 all five of release 1.3 from a clean clone through one `make signoff`. Run r18 repeats the released levels' figures and those that run r17 gave for the grade's second revision and its metal change in the project's folder. Run r19 repeated the five-level `make signoff --record` from a clean clone on a replaced machine, and all 90 recorded figures came out unchanged. The register proof's figures are those of run r09 and, for the grade's levels, of runs r12 and r15. Setup slack is the functional mode's at SS (0.63 V, 100 C) and hold slack that at FF, where hold is worst, both with 5% OCV. Paths through the SRAMs rest on typical-only timing views, so those slacks, the power and the IR figures (VDD, then VSS) are estimates, with each SRAM at 4 mW (4.42 mW at 625 ps). Latency is given for hot, local cold and remote cold lookups. The port budgets (west requests, commit handshake, east results, AHB-Lite) are held by the sign-off's `sdc` and `slack` checks, at the same picoseconds for both clocks.
 
 The block stays below the planned 72,000 instances although `HOT_TABLES` is 4, the top of its range. The outline (39,103 um2) was at 62.1% utilization after the floorplan, and the sign-off's `frozen` check holds it on both ECOs and, with the ports, pins and pin order, on `tsu_1600` against `tsu_eco2`. `make grade-footprint` holds the grade's macros and M9 supply pins to the same DEF. The banned cells of `tsu` are XOR2x1 and XNOR2x1. Retention is counted against the level before, so `tsu_eco` keeps 49,078 of the 49,078 standard cells of `tsu` (542 resized in place), `tsu_eco2` keeps 49,069 of the 49,131 of `tsu_eco` (62 removed, 2 resized, 200 added), and `tsu_1600_meco` every cell of `tsu_1600` in its place, which its `frozen` check holds with the base layers and the clock tree. `tsu_1600` is a new layout, so retention does not apply. The spare figures are those of `make grade-spare-check` and `make meco-figures`: the clusters hold 14 LVT cells each and no flop, and the largest distance from a standard cell to a cluster is 18.9 um. The change's mask count is the number of metal and via layers whose wires changed. The DRC deck judges 84 of the die's 416 windows, and the markers of the rules that stock blocks break too (13 on the released levels, 14 on the grade's second revision) are counted, not judged (doc/release.rst). The mutants are 30 over all modules and 20 more in control logic, `tsu_eco2` runs release 1.1's patched bench, `tsu_1600` runs the same bench with `clk` at 625 ps, and `tsu_1600_meco` runs that bench with the change's patch.
 
 ## Status
 
-Release 1.3 is signed off. Run r18 took all five levels from a clean clone of commit 59a36aa through one `make signoff --record` to SIGNOFF PASS, with the project's own checks passing on each: `tsu_1600`, the grade's second revision with 77 spare clusters and the metal revision field, and `tsu_1600_meco`, the metal-only change on it, besides the three released levels. The recorded rows are commit ea27a1f. The change adds, removes, moves and resizes no cell, uses 30 spare cells and touches 13 masks (M1 to M7), and its netlist is proved equal to the patched RTL. Release 1.2 is commit 1eec8dc (run r12), release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels `tsu`, `tsu_eco` and `tsu_eco2` keep their inputs. Nothing stands in signoff/pending.
+Release 1.3 is signed off. Run r18 took all five levels from a clean clone of commit 59a36aa through one `make signoff --record` to SIGNOFF PASS, with the project's own checks passing on each: `tsu_1600`, the grade's second revision with 77 spare clusters and the metal revision field, and `tsu_1600_meco`, the metal-only change on it, besides the three released levels. The recorded rows are commit ea27a1f. Run r19 repeated the same on a replaced machine from a clean clone of commit d3dc897 with every recorded figure unchanged, and `signoff run --release` then passed there on `tsu_1600` and on `tsu_1600_meco` (30 passed each, `record` 20 of 20). The change adds, removes, moves and resizes no cell, uses 30 spare cells and touches 13 masks (M1 to M7), and its netlist is proved equal to the patched RTL. Release 1.2 is commit 1eec8dc (run r12), release 1.1 is commit 700c126 (run r08) and release 1.0 is commit 83502af (run r07). The released levels `tsu`, `tsu_eco` and `tsu_eco2` keep their inputs. Nothing stands in signoff/pending.
 
 The RTL is frozen at commit 76f4b09. The kit-update ECO changes no RTL and no test, and release 1.1 carries its change as a patch set in eco/ (RTL, testbench and model) that make applies to a copy. The grade takes that copy with its own patch in grade/ (the metal revision field), and the metal change adds its patch set in meco/.
 
