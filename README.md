@@ -71,7 +71,7 @@ doc/release.rst lists every open item, and doc/verification.rst says what each p
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 9193d5c with an empty HOME in 876 s (15 minutes), beside the change's release check of run r18, which held four cores, and on commit ea27a1f in 1,069 s.
+The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs three branches side by side: the RTL checks (the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, and the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures. Last come the checks that read every level: the grade's footprint, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 360e2e0 with an empty HOME in 3,621 s (60 minutes), alone on the machine that replaced run r18's, where run r19's sign-off runs also took about twice as long as run r18's. Its longest branch was the RTL checks, which ended 27 minutes after both layout branches; most of its 46 minutes went to the sign-off command's function checks of `tsu` and `tsu_eco2`, mutants included, which run one after the other at `-j 4`. On the machine before, commit 9193d5c passed in 876 s and commit ea27a1f in 1,069 s.
 
 | Target | What it does |
 |---|---|
