@@ -151,7 +151,7 @@ Known to be open
 * A sequential change needs base layers, since the clusters hold no flop.
 * The sign-off's mutant check of ``tsu_1600`` still counts the AHB settle-counter survivor, because the grade runs release 1.1's bench. The change's bench catches it.
 * GATE.S.1's 781 markers in the second revision's sample are not traced.
-* CI took 3,621 s on commit 360e2e0 on the replaced machine, twice the 30 minutes aimed at, where commit 9193d5c took 876 s on the machine before. The RTL checks' branch is the longest: its function checks of ``tsu`` and ``tsu_eco2``, mutants included, run one after the other at ``-j 4`` after the layout branches have ended.
+* CI took 3,621 s on commit 360e2e0 on the replaced machine, twice the 30 minutes aimed at, where commit 9193d5c took 876 s on the machine before. The RTL checks' branch is the longest: its function checks of ``tsu`` and ``tsu_eco2``, mutants included, run one after the other at ``-j 4``, and the branch ends 27 minutes after the layout branches.
 * Release 1.2's open items still stand: the DRC sample of 84 windows, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and power and drop resting on the SRAMs' typical-only views.
 
 Release 1.2
