@@ -1,6 +1,9 @@
 # Floorplan, macros, pins, taps and scan flops
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)

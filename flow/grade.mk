@@ -101,7 +101,7 @@ $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb: $(TSU_1600_BUILD)/sums/grid
 
 # spare clusters and the revision's tie pairs, fixed before placement
 $(TSU_1600_BUILD)/sums/spares: $(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow-sums-always
-	$(call grade_sum,$(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow/grade/spares.tcl)
+	$(call grade_sum,$(TSU_1600_BUILD)/grid/$(TSU_TOP).odb flow/grade/spares.tcl flow/spares.tcl)
 
 $(TSU_1600_BUILD)/spares/$(TSU_TOP).odb: $(TSU_1600_BUILD)/sums/spares
 	@mkdir -p $(@D)

@@ -8,6 +8,12 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
+# hot rows north and south with the cold banks between them, unless a
+# level's settings ask for two rows
+if {![info exists macro_rows]} {
+    set macro_rows 3
+}
+
 # sort the macros by role
 set hot {}
 set cold {}
@@ -79,14 +85,25 @@ proc place_row {pairs y {y_rounding round}} {
 set north_pairs [lmap table [lsort -integer [dict keys [dict get $hot 0]]] { dict get $hot 0 $table }]
 set south_pairs [lmap table [lsort -integer [dict keys [dict get $hot 1]]] { dict get $hot 1 $table }]
 set cold_pairs [lmap bank {0 1 2 3} { dict get $cold $bank }]
-
-# pipe 0 along the north edge, pipe 1 along the south edge
-place_row $north_pairs [expr {$core_top - $sram_height}] floor
-place_row $south_pairs $core_bottom ceil
-
-# cold banks upright in the centre row, banks 0 and 1 on the west side
 set centre [expr {($core_bottom + $core_top) / 2}]
-place_row $cold_pairs [expr {$centre - $sram_height / 2}]
+
+if {$macro_rows == 2} {
+    # Two rows that follow the pipes, each pipe's cold banks in the middle of
+    # its row between its hot tables, so that the crossbars sit in the
+    # channel between the rows.
+    set half [expr {[llength $north_pairs] / 2}]
+    set north_pairs [concat [lrange $north_pairs 0 $half-1] [lrange $cold_pairs 0 1] [lrange $north_pairs $half end]]
+    set south_pairs [concat [lrange $south_pairs 0 $half-1] [lrange $cold_pairs 2 3] [lrange $south_pairs $half end]]
+    place_row $north_pairs [expr {$core_top - $sram_height}] floor
+    place_row $south_pairs $core_bottom ceil
+} else {
+    # pipe 0 along the north edge, pipe 1 along the south edge
+    place_row $north_pairs [expr {$core_top - $sram_height}] floor
+    place_row $south_pairs $core_bottom ceil
+
+    # cold banks upright in the centre row, banks 0 and 1 on the west side
+    place_row $cold_pairs [expr {$centre - $sram_height / 2}]
+}
 
 # staging SRAMs on the west edge, mirrored to face the updater, with a gap at
 # the centre line for the commit and clock pins
