@@ -14,12 +14,14 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/grade.mk
 include flow/meco.mk
+include flow/h2.mk
 include tools/grade.mk
 include tools/grade_sim.mk
 include tools/commit_sim.mk
 include tools/meco_sim.mk
 include tools/grade_equivalence.mk
 include tools/meco_equivalence.mk
+include tools/h2.mk
 DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600 tsu_1600_meco
 include flow/drc.mk
 include flow/pictures.mk

@@ -1,6 +1,15 @@
 # Floorplan and scan targets, checked on a placed DEF
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
+if {![info exists macro_rows]} {
+    set macro_rows 3
+}
+if {![info exists macro_count]} {
+    set macro_count 26
+}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -89,13 +98,14 @@ foreach inst $macros {
         }
     }
 }
-check "macro count" [expr {[llength $macros] == 26}] "[llength $macros] macros"
+check "macro count" [expr {[llength $macros] == $macro_count}] "[llength $macros] macros, $macro_count planned"
 check "macro orientation" [expr {![llength $orientations]}] "turned: $orientations"
 check "macro pins on tracks" [expr {![llength $off_track]}] "off the M4 tracks: $off_track"
 check "macro halos" [expr {![llength $no_halo]}] "no halo of $macro_halo um: $no_halo"
 
 # roles by place: pipe 0 copies north, pipe 1 copies south, cold banks on the
-# centre line, staging SRAMs in the west band
+# centre line or, in two rows, banks 0 and 1 north, staging SRAMs in the west
+# band
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set west_limit [expr {[$core xMin] + round($west_band * $dbu)}]
 set misplaced {}
@@ -104,6 +114,9 @@ foreach inst $macros {
     set box [$inst getBBox]
     if {[regexp $hot_pattern $name -> table pipe half]} {
         set good [expr {$pipe == 0 ? [$box yMin] > $centre_y : [$box yMax] < $centre_y}]
+        set good [expr {$good && [$inst getOrient] eq ($half eq "low" ? "MY" : "R0")}]
+    } elseif {[regexp $cold_pattern $name -> bank half] && $macro_rows == 2} {
+        set good [expr {$bank < 2 ? [$box yMin] > $centre_y : [$box yMax] < $centre_y}]
         set good [expr {$good && [$inst getOrient] eq ($half eq "low" ? "MY" : "R0")}]
     } elseif {[regexp $cold_pattern $name -> bank half]} {
         set good [expr {[$box yMin] < $centre_y && [$box yMax] > $centre_y && [$inst getOrient] eq ($half eq "low" ? "MY" : "R0")}]

@@ -14,6 +14,11 @@ if {![info exists macro_rows]} {
     set macro_rows 3
 }
 
+# least space between neighbouring pairs
+if {![info exists pair_gap]} {
+    set pair_gap 0.0
+}
+
 # sort the macros by role
 set hot {}
 set cold {}
@@ -66,13 +71,13 @@ set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set pair_width [expr {2 * $sram_width + $table_channel}]
 proc place_row {pairs y {y_rounding round}} {
-    global core_left core_right west_band east_band pair_width sram_width table_channel
+    global core_left core_right west_band east_band pair_width sram_width table_channel pair_gap
     set start [expr {$core_left + $west_band}]
     set span [expr {$core_right - $east_band - $start}]
     set count [llength $pairs]
     set gap [expr {$count > 1 ? ($span - $count * $pair_width) / ($count - 1) : 0}]
-    if {$gap < 0} {
-        error "row of $count tables needs [expr {$count * $pair_width}] um, core gives $span"
+    if {$gap < $pair_gap} {
+        error "row of $count tables needs [expr {$count * $pair_width + ($count - 1) * $pair_gap}] um, core gives $span"
     }
     set x $start
     foreach pair $pairs {

@@ -316,8 +316,10 @@ puts "spares: $added clusters added where standard cells were more than $spare_r
 foreach {pipe pattern} $spare_error_pins {
     set low_y $core_ury
     set high_y $core_lly
+    set outputs 0
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]]} continue
+        incr outputs
         set box [$bterm getBBox]
         set low_y [expr {min($low_y, [$box yMin])}]
         set high_y [expr {max($high_y, [$box yMax])}]
@@ -336,8 +338,8 @@ foreach {pipe pattern} $spare_error_pins {
             incr members
         }
     }
-    if {$members != 10} {
-        error "spares: $members S7 error and valid registers in the $pipe column, not 10"
+    if {$members != 2 * $outputs} {
+        error "spares: $members S7 error and valid registers in the $pipe column, not [expr {2 * $outputs}]"
     }
 }
 
