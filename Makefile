@@ -18,6 +18,7 @@ include flow/h2.mk
 include tools/grade.mk
 include tools/grade_sim.mk
 include tools/commit_sim.mk
+include tools/drop_sim.mk
 include tools/meco_sim.mk
 include tools/grade_equivalence.mk
 include tools/meco_equivalence.mk
