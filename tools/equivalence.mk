@@ -5,6 +5,9 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 1200
 EQUIV_PNR = laypnr -threads $(EQUIV_THREADS) -no_init -no_splash -exit
 
+# top module of the reference and the netlist
+EQUIV_TOP = $(TSU_TOP)
+
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram7_128x64.lib
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -37,11 +40,11 @@ $(EQUIV_DIR)/last.v: place
 # the job into $(EQUIV_DIR)/CASE, with the inputs in its in/ folder
 define equiv_job
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
-	@$(SYNTH_REF) --top $(TSU_TOP) $(addprefix --lib ,$(EQUIV_MACRO_LIBS)) --remove-port scan_out \
+	@$(SYNTH_REF) --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_MACRO_LIBS)) --remove-port scan_out \
 		--threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/$(1)/ref.findings \
 		-o $(EQUIV_DIR)/$(1)/in/ref.v $(TSU_SOURCES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
-	@python3 tools/equivalence_job.py --folder $(EQUIV_DIR)/$(1) --netlist $(2) --top $(TSU_TOP) \
+	@python3 tools/equivalence_job.py --folder $(EQUIV_DIR)/$(1) --netlist $(2) --top $(EQUIV_TOP) \
 		--remove-port scan_out --clock clk --clock hclk --constant scan_en=0 \
 		$(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --hints ,$(realpath $(TSU_BUILD)/synth/stages)) \
 		--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)

@@ -2,8 +2,9 @@
 
 RESET_SIM_DIR := build/reset_sim
 RESET_SIM_BENCH := tests/reset_x_tb.sv
+RESET_SIM_TOP := reset_x_tb
 RESET_SIM_MODELS := sim/fakeram_256x64.v sim/fakeram7_128x64.v
-RESET_SIM = $(SIM) -f $(TSU_FILE_LIST) $(RESET_SIM_MODELS) $(RESET_SIM_BENCH) --top reset_x_tb \
+RESET_SIM = $(SIM) -f $(TSU_FILE_LIST) $(RESET_SIM_MODELS) $(RESET_SIM_BENCH) --top $(RESET_SIM_TOP) \
 	--seed 1 --threads 4 --build-threads 4 --timescale 1ps/1ps
 
 .PHONY: reset-sim reset-sim-bad

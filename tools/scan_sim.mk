@@ -7,6 +7,10 @@ SCAN_SIM_REPORT = $(TSU_BUILD)/reports/scan_chains.txt
 SCAN_SIM_MACROS := sim/fakeram_256x64.v sim/fakeram7_128x64.v
 SCAN_SIM_BENCH := tests/scan_shift_tb.sv
 
+# The bench instantiates tsu. A level with a top of its own names a wrapper
+# of that top here.
+SCAN_SIM_WRAPPER :=
+
 # typical Liberty of every flavour, which read_liberty turns into cell models
 SCAN_SIM_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_SIM_LIBS = $(foreach vt,LVT RVT SLVT,$(SCAN_SIM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
@@ -40,7 +44,7 @@ $(SCAN_SIM_DIR)/chains.txt: $(SCAN_SIM_DIR)/tsu.v tests/scan_chains.py
 # status of the simulator lands in LOG.status
 define scan_shift
 	@start=$$(date +%s); \
-	$(SIM) $(SCAN_SIM_DIR)/cells.v $(SCAN_SIM_MACROS) $(1) $(SCAN_SIM_BENCH) --top scan_shift_tb \
+	$(SIM) $(SCAN_SIM_DIR)/cells.v $(SCAN_SIM_MACROS) $(1) $(SCAN_SIM_WRAPPER) $(SCAN_SIM_BENCH) --top scan_shift_tb \
 		--seed 1 --threads $(SCAN_SIM_THREADS) --build-threads $(SCAN_SIM_THREADS) --timescale 1ps/1ps \
 		+chains=$(SCAN_SIM_DIR)/chains.txt > $(2) 2>&1; \
 	echo $$? > $(2).status; \
