@@ -18,10 +18,15 @@ FLOW_KIT = $(FLOW_HOME)/platforms/asap7
 # $(call content_sum,FILES,WORDS) writes the sum of the files and words into
 # the target and touches it only when the sum changes, so that a stage, which
 # depends on its sum, redoes on new content and never on dates alone.
+# The words and the new sum are written under names of this make's own, so
+# that branches which run side by side and sum the same stage do not take
+# each other's files.
+CONTENT_SUM_ID := $(shell echo $$PPID)
 define content_sum
-	$(shell mkdir -p $(@D))$(file >$@.words,$(2))
-	@{ sha256sum $(1) && cat $@.words; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(shell mkdir -p $(@D))$(file >$@.words.$(CONTENT_SUM_ID),$(2))
+	@{ sha256sum $(1) && cat $@.words.$(CONTENT_SUM_ID); } | sha256sum > $@.new.$(CONTENT_SUM_ID)
+	@rm -f $@.words.$(CONTENT_SUM_ID)
+	@if cmp -s $@.new.$(CONTENT_SUM_ID) $@; then rm $@.new.$(CONTENT_SUM_ID); else mv $@.new.$(CONTENT_SUM_ID) $@; fi
 endef
 
 # $(call run_stage,NAME,COMMAND) runs a stage with its log, and shows the

@@ -28,6 +28,10 @@ define run_h2_stage
 	@$(2) > $(TSU_H2_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(TSU_H2_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# The derivative's synthesis and stages, which the sub-makes of checks that
+# set TSU_BUILD to its folder leave to flow.mk, read no more of this file.
+ifneq ($(TSU_BUILD),$(TSU_H2_BUILD))
+
 # synthesis of the derivative's top on the updated kit, with the released
 # constraints at 690 ps (tools/h2.mk)
 H2_SOURCES = $(foreach source,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(H2_SRC)/rtl/files.f 2>/dev/null),\
@@ -44,10 +48,6 @@ $(TSU_H2_BUILD)/synth/$(H2_TOP).v: $(TSU_H2_BUILD)/sums/synth
 		SYNTH_REPORTS=$(TSU_H2_BUILD)/reports SYNTH_KIT=$(KIT_DIR) $(H2_SYNTH_CMD))
 
 h2-synth: $(TSU_H2_BUILD)/synth/$(H2_TOP).v
-
-# The derivative's stages, which the sub-makes of checks that set TSU_BUILD
-# to its folder leave to flow.mk, read no more of this file.
-ifneq ($(TSU_BUILD),$(TSU_H2_BUILD))
 
 H2_ENV = FLOW_DIR=flow FLOW_TOP=$(H2_TOP) FLOW_SDC=$(TSU_FLOW_SDC) FLOW_FUNC_SDC=$(TSU_FUNC_SDC) \
 	FLOW_SHIFT_SDC=constraints/tsu_shift.sdc FLOW_REPORTS=$(TSU_H2_BUILD)/reports ECO_KIT=$(KIT_DIR)

@@ -310,6 +310,61 @@ while {1} {
 }
 puts "spares: $added clusters added where standard cells were more than $spare_reach um from a cluster"
 
+# The count carried from tile to tile can leave a doubled region one
+# cluster short of its own share. A level that sets spare_dense_floor, in
+# um2, gives the east band and the north-west corner at least one cluster
+# for each spare_dense_floor um2 of their free row area, each added at the
+# point of the region farthest from every cluster.
+if {[info exists spare_dense_floor]} {
+    foreach {region box} [list "east band" [list $east_x $core_lly $core_urx $core_ury] \
+                               "north-west corner" [list $core_llx $corner_y $corner_x $core_ury]] {
+        lassign $box bx1 by1 bx2 by2
+        set need [expr {int(ceil([row_area $box] / ($spare_dense_floor * $dbu * $dbu)))}]
+        set have 0
+        foreach place $clusters {
+            lassign $place row_name left bottom
+            set centre [expr {$left + $cluster_width / 2}]
+            if {$centre >= $bx1 && $centre < $bx2 && $bottom >= $by1 && $bottom < $by2} {
+                incr have
+            }
+        }
+        set floor_added 0
+        while {$have < $need} {
+            set worst -1
+            set worst_point {}
+            dict for {name row} $rows {
+                lassign $row rx1 ry1 rx2 ry2 orient site spans
+                if {$ry1 < $by1 || $ry2 > $by2} continue
+                foreach span $spans {
+                    lassign $span a b
+                    set a [expr {max($a, $bx1)}]
+                    set b [expr {min($b, $bx2)}]
+                    for {set x $a} {$x <= $b} {incr x $step} {
+                        set distance [cluster_distance $x $ry1]
+                        if {$distance > $worst} {
+                            set worst $distance
+                            set worst_point [list $x $ry1]
+                        }
+                    }
+                }
+            }
+            if {$worst_point eq {}} {
+                error "spares: no row in the $region for its cluster floor of $need"
+            }
+            lassign $worst_point x y
+            set place [find_place $x $y $cluster_width $box]
+            if {$place eq {}} {
+                error "spares: no room for a cluster in the $region near [um $x] [um $y] um"
+            }
+            add_cluster $place
+            lappend clusters $place
+            incr have
+            incr floor_added
+        }
+        puts "spares: $have clusters in the $region for its floor of $need, $floor_added added"
+    }
+}
+
 # Each pipe's S7 error and valid registers are held in a column at the
 # east edge, beside their outputs, so that a change to the error bit stays
 # local. One cluster stands in each column.

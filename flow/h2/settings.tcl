@@ -39,6 +39,11 @@ set spare_reach 20.0
 set spare_column_width 5.4
 set spare_column_margin 3.0
 set spare_error_pins {p0 {p0_rsp_*_error*} p1 {p1_rsp_*_error*}}
+# Release 1.3's doubled density is one cluster per 200 um2 of standard-cell
+# area in the east band and the north-west corner. The count carried over the
+# tiles left the corner one cluster short in this outline (957 um2 held four
+# clusters), so each of the two regions is filled up to that share.
+set spare_dense_floor 200.0
 
 # floorplan check: 8 hot and 8 cold SRAMs and the 2 staging SRAMs, and the
 # utilization that the outline gives at the floorplan
