@@ -1,10 +1,19 @@
-// Window-drop counters of both pipes taken to their top through the ports of tsu
+// Window-drop counters of both pipes taken to their top through the ports of tsu,
+// or of the two-table derivative tsu_h2 with WINDOW_DROP_H2 defined
 
 `timescale 1ps / 1ps
 
 module window_drop_tb;
 
-  localparam int HOT_TABLES = 4;
+`ifdef WINDOW_DROP_H2
+  // tsu_h2 carries the metal change's RTL, so a lookup to a table that is
+  // not live answers with its error bit high.
+  localparam int HOT_TABLES     = 2;
+  localparam bit NOT_LIVE_ERROR = 1'b1;
+`else
+  localparam int HOT_TABLES     = 4;
+  localparam bit NOT_LIVE_ERROR = 1'b0;
+`endif
   localparam int HCLK_HALF  = 1000;
   localparam int CLK_PS     = 690;
 
@@ -101,7 +110,17 @@ module window_drop_tb;
   assign ahb_hready = ahb_hreadyout !== 1'b0;
 
   // No parameter is given, so that the routed netlist stands in the same place.
+`ifdef WINDOW_DROP_H2
+  tsu_h2 dut (.*);
+`else
   tsu dut (.*);
+`endif
+
+`ifdef WINDOW_DROP_SUM11_STUCK
+  // The sign-off's surviving mutant of tsu_h2: bit 11 of pipe 0's window-drop
+  // adder stuck at 0, which only a count past 2,047 can show.
+  initial force dut.u_tsu.u_control.u_regs.u_p0_window_drops.sum[11] = 1'b0;
+`endif
 
   // Errors of the window handshake and of the results are counted apart,
   // because they belong to checks that are closed at the end of the run.
@@ -184,7 +203,9 @@ module window_drop_tb;
   endfunction
 
   // Results of the lookups presented seven cycles earlier; a dropped lookup
-  // must leave its slot empty. No table is live, so data and error are zero.
+  // must leave its slot empty. No table is live, so data are zero, and the
+  // error bits are zero or, where a not-live table answers with error high,
+  // equal to the valid bits.
   function automatic void check_results();
     int                    slot = cycle % 16;
     logic [HOT_TABLES-1:0] hot_valid [2];
@@ -195,16 +216,20 @@ module window_drop_tb;
     hot_valid[1]    = p1_rsp_hot_valid;
     cold_valid[0]   = p0_rsp_cold_valid;
     cold_valid[1]   = p1_rsp_cold_valid;
-    results_zero[0] = p0_rsp_hot_data === '0 && p0_rsp_hot_error === '0
-                      && p0_rsp_cold_data === '0 && p0_rsp_cold_error === 1'b0;
-    results_zero[1] = p1_rsp_hot_data === '0 && p1_rsp_hot_error === '0
-                      && p1_rsp_cold_data === '0 && p1_rsp_cold_error === 1'b0;
+    results_zero[0] = p0_rsp_hot_data === '0
+                      && p0_rsp_hot_error === (NOT_LIVE_ERROR ? p0_rsp_hot_valid : '0)
+                      && p0_rsp_cold_data === '0
+                      && p0_rsp_cold_error === (NOT_LIVE_ERROR ? p0_rsp_cold_valid : 1'b0);
+    results_zero[1] = p1_rsp_hot_data === '0
+                      && p1_rsp_hot_error === (NOT_LIVE_ERROR ? p1_rsp_hot_valid : '0)
+                      && p1_rsp_cold_data === '0
+                      && p1_rsp_cold_error === (NOT_LIVE_ERROR ? p1_rsp_cold_valid : 1'b0);
     for (int p = 0; p < 2; p++) begin
       if (hot_valid[p] !== exp_hot[p][slot] || cold_valid[p] !== exp_cold[p][slot])
         result_error($sformatf("pipe %0d results hot %b cold %b, expected hot %b cold %b", p, hot_valid[p],
                                cold_valid[p], exp_hot[p][slot], exp_cold[p][slot]));
       if (!results_zero[p])
-        result_error($sformatf("pipe %0d result data or error not zero", p));
+        result_error($sformatf("pipe %0d result data not zero or error not as expected", p));
       exp_hot[p][slot]  = '0;
       exp_cold[p][slot] = 1'b0;
     end
@@ -558,7 +583,7 @@ module window_drop_tb;
     reg_write(P0_WINDOW_DROPS, '0, "P0_WINDOW_DROPS");
     exp_window[0] = 0;
     check_counters();
-    commit_window(16, '{77, RANDOM});
+    commit_window(16, '{16 * PER_SLOT - 3, RANDOM});  // 77 drops with four tables, 45 with two
     windows++;
     check_end($sformatf("P0_WINDOW_DROPS reads %0d after its clear and one window, P1_WINDOW_DROPS 0x%04h",
                         read_window[0], read_window[1]));

@@ -86,3 +86,27 @@ drop-sim-bad: eco2-sources
 		grep -q "^PASS check $$check " $(DROP_SIM_DIR)/bad.log || \
 			{ echo "drop-sim-bad: check $$check did not pass"; exit 1; }; done
 	@grep '^WINDOW_DROPS FAIL' $(DROP_SIM_DIR)/bad.log
+
+# The same run on the two-table derivative's RTL, top tsu_h2, whose lookups
+# to tables that are not live answer with error high
+.PHONY: h2-drop-sim h2-drop-sim-mutant
+H2_DROP_SIM_RTL = -f $(H2_SRC)/rtl/files.f sim/tie_cells.v +define+WINDOW_DROP_H2
+
+h2-drop-sim: h2-sources
+	@mkdir -p $(DROP_SIM_DIR)
+	$(call drop_sim_run,$(H2_DROP_SIM_RTL),$(DROP_SIM_DIR)/h2.log)
+	$(call drop_sim_pass,$(DROP_SIM_DIR)/h2.log,h2-drop-sim)
+
+# The sign-off's surviving mutant of tsu_h2, bit 11 of pipe 0's window-drop
+# adder stuck at 0, forced by the bench: pipe 0's counter must read wrong
+# once it passes 2,047, while pipe 1's stays right.
+h2-drop-sim-mutant: h2-sources
+	@mkdir -p $(DROP_SIM_DIR)
+	$(call drop_sim_run,$(H2_DROP_SIM_RTL) +define+WINDOW_DROP_SUM11_STUCK,$(DROP_SIM_DIR)/h2_mutant.log)
+	@if [ "$$(cat $(DROP_SIM_DIR)/h2_mutant.log.status)" -eq 0 ]; then \
+		echo "h2-drop-sim-mutant: the run passed with bit 11 of the adder stuck at 0"; exit 1; fi
+	@grep -m 3 '^ERROR.*P0_WINDOW_DROPS reads' $(DROP_SIM_DIR)/h2_mutant.log \
+		|| { echo "h2-drop-sim-mutant: no wrong read of P0_WINDOW_DROPS"; exit 1; }
+	@if grep -q '^ERROR.*P1_WINDOW_DROPS reads' $(DROP_SIM_DIR)/h2_mutant.log; then \
+		echo "h2-drop-sim-mutant: pipe 1's counter read wrong too"; exit 1; fi
+	@grep '^WINDOW_DROPS FAIL' $(DROP_SIM_DIR)/h2_mutant.log
