@@ -58,7 +58,7 @@ route-gate-bad:
 REGISTER_PROOF_OUT := $(CHECKS_OUT)/register_proof
 REGISTER_PROOF = python3 checks/register_proof.py --out $(REGISTER_PROOF_OUT)
 
-register-proof: finish eco eco2 grade meco
+register-proof: finish eco eco2 grade meco h2
 	@mkdir -p $(REGISTER_PROOF_OUT)
 	@set -o pipefail; { \
 		status=0; \
@@ -72,6 +72,8 @@ register-proof: finish eco eco2 grade meco
 			--liberty-dir $(KIT_BUILD)/lib || status=1; \
 		$(REGISTER_PROOF)/tsu_1600_meco --file-list $(MECO_SRC)/rtl/files.f \
 			--netlist $(TSU_MECO_BUILD)/final/$(TSU_TOP).v --liberty-dir $(KIT_BUILD)/lib || status=1; \
+		$(REGISTER_PROOF)/tsu_h2 --file-list $(H2_SRC)/rtl/files.f --top $(H2_TOP) \
+			--netlist $(TSU_H2_BUILD)/final/$(H2_TOP).v --liberty-dir $(KIT_BUILD)/lib || status=1; \
 		exit $$status; \
 	} 2>&1 | tee $(REGISTER_PROOF_OUT)/register_proof.txt
 

@@ -111,14 +111,16 @@ endef
 # change. If the DEF already fails those items the case proves nothing and
 # fails too.
 SPARE_BAD_DEF ?= $(TSU_1600_BUILD)/place/$(TSU_TOP).def
+SPARE_BAD_SHARE_MAX ?= 3.0
 SPARE_BAD_CLUSTER ?= spare_c01
 SPARE_BAD_ITEMS = cluster_count distance density_east density_northwest density_elsewhere
 grade-spare-check-bad:
 	@mkdir -p $(GRADE_CHECKS_OUT)
 	$(call spare_drop_cluster,$(SPARE_BAD_CLUSTER),$(SPARE_BAD_DEF),$(GRADE_CHECKS_OUT)/spare_bad.def)
-	@python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max 3.0 $(SPARE_BAD_DEF) > $(GRADE_CHECKS_OUT)/spare_good.txt 2>&1 || true
-	@if python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max 3.0 $(GRADE_CHECKS_OUT)/spare_bad.def \
-		> $(GRADE_CHECKS_OUT)/spare_bad.txt 2>&1; then \
+	@python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max $(SPARE_BAD_SHARE_MAX) $(SPARE_BAD_DEF) \
+		> $(GRADE_CHECKS_OUT)/spare_good.txt 2>&1 || true
+	@if python3 checks/spare_cells.py $(SPARE_CHECK_FLAGS) --share-max $(SPARE_BAD_SHARE_MAX) \
+		$(GRADE_CHECKS_OUT)/spare_bad.def > $(GRADE_CHECKS_OUT)/spare_bad.txt 2>&1; then \
 		cat $(GRADE_CHECKS_OUT)/spare_bad.txt; echo "grade-spare-check-bad: removing $(SPARE_BAD_CLUSTER) passed"; exit 1; fi
 	@cat $(GRADE_CHECKS_OUT)/spare_bad.txt
 	@statuses() { awk '/^(PASS|FAIL|SKIP) [a-z_]+:/ && $$2 != "spare_cells:" { print $$2, $$1 }' $$1 | sort; }; \

@@ -271,7 +271,7 @@ def gap(first, second):
     return dx + dy
 
 
-def load_layout(def_path, library, settings, corner_um=None):
+def load_layout(def_path, library, settings, corner_um=None, settings_paths=SETTINGS):
     """Core, regions, macros, standard cells and spare clusters of a DEF, in DEF units."""
     header = read_def(def_path)
     units = header["units"]
@@ -293,7 +293,8 @@ def load_layout(def_path, library, settings, corner_um=None):
         if given is not None:
             return given, "given"
         if name not in settings:
-            raise Unreadable(f"no setting {name} in {', '.join(os.path.relpath(p, REPOSITORY) for p in SETTINGS)}")
+            listed = ", ".join(os.path.relpath(path, REPOSITORY) for path in settings_paths)
+            raise Unreadable(f"no setting {name} in {listed}")
         return settings[name]
 
     east_band, east_source = setting("east_band")
@@ -625,6 +626,9 @@ def main():
     parser.add_argument("--banned", default="build/kit/banned_cells.txt", help="banned masters, one a line")
     parser.add_argument("--eco", action="store_true", help="a metal-only change's DEF: spares may be in use, "
                                                            "ties and open outputs are not checked")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings that give east_band, spare_corner and macro_halo, once a file, later "
+                             "files taking precedence (default: the block's, then the grade's)")
     parser.add_argument("--corner-um", type=float, help="size of the north-west corner (default: spare_corner)")
     parser.add_argument("--min-clusters", type=int, default=50)
     parser.add_argument("--max-distance", type=float, default=20.0, help="um from a standard cell to a cluster")
@@ -638,7 +642,9 @@ def main():
 
     try:
         library = read_lefs(arguments.lef or default_lefs())
-        layout = load_layout(arguments.def_file, library, read_settings(SETTINGS), arguments.corner_um)
+        settings_paths = [os.path.abspath(path) for path in arguments.settings or SETTINGS]
+        layout = load_layout(arguments.def_file, library, read_settings(settings_paths), arguments.corner_um,
+                             settings_paths)
         print_figures(layout)
     except ERRORS as error:
         print(f"FAIL spare_cells: cannot run ({error}) on {arguments.def_file}")

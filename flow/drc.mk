@@ -5,6 +5,9 @@ DRC_COUNT_THREADS := 4
 DRC_COUNT_TARGETS = $(addprefix drc-count-,$(DRC_COUNT_LEVELS))
 DRC_COUNT_BAD := build/drc_count_bad
 
+# A level whose top has a name of its own sets DRC_COUNT_TOP_<level>.
+DRC_COUNT_TOP = $(or $(DRC_COUNT_TOP_$*),$(TSU_TOP))
+
 .PHONY: drc-count drc-count-bad $(DRC_COUNT_TARGETS)
 
 drc-count: $(DRC_COUNT_TARGETS)
@@ -14,9 +17,10 @@ $(DRC_COUNT_TARGETS) drc-count-bad: TOOL_THREADS := $(DRC_COUNT_THREADS)
 # The count reads the database as it was built and builds nothing, so a
 # missing database fails here instead of starting the flow.
 $(DRC_COUNT_TARGETS): drc-count-%:
-	@test -s build/$*/final/$(TSU_TOP).odb || { echo "drc count: no database build/$*/final/$(TSU_TOP).odb"; exit 1; }
+	@test -s build/$*/final/$(DRC_COUNT_TOP).odb \
+		|| { echo "drc count: no database build/$*/final/$(DRC_COUNT_TOP).odb"; exit 1; }
 	@mkdir -p build/$*/reports build/$*/logs
-	@DRC_DB=build/$*/final/$(TSU_TOP).odb DRC_REPORT=build/$*/reports/drc_count.rpt \
+	@DRC_DB=build/$*/final/$(DRC_COUNT_TOP).odb DRC_REPORT=build/$*/reports/drc_count.rpt \
 		DRC_COUNT=build/$*/reports/drc_count.txt $(PNR) flow/drc_count.tcl > build/$*/logs/drc_count.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/drc_count.log; exit 1; }
 	@cat build/$*/reports/drc_count.txt

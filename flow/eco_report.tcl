@@ -4,6 +4,15 @@
 source $::env(FLOW_DIR)/eco_settings.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
+
+# A level whose instances sit under a top of its own gives its settings and
+# the stage settings that prefix the path groups.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
+if {[info exists ::env(FLOW_LEVEL_STAGES)]} {
+    source $::env(FLOW_LEVEL_STAGES)
+}
 read_kit_corner_libraries
 read_db $::env(FLOW_IN).odb
 set reports $::env(FLOW_REPORTS)
