@@ -36,14 +36,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# rows and their colours
+# macro groups and their colours
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set rows {hot0 cold hot1 staging}
-set row_highlight {hot0 2 cold 1 hot1 7 staging 6}
-set row_colour {hot0 #30e0e0 cold #f0f040 hot1 #7090ff}
-set row_title {hot0 "pipe 0 hot row" cold "cold row" hot1 "pipe 1 hot row"}
-foreach row $rows {
-    dict set row_boxes $row {}
+set groups {hot0 cold hot1 staging}
+set group_highlight {hot0 2 cold 1 hot1 7 staging 6}
+set group_colour {hot0 #30e0e0 cold #f0f040 hot1 #7090ff}
+foreach group $groups {
+    dict set group_boxes $group {}
+}
+
+# A level whose top only wraps the block, such as tsu_h2, names the
+# instance that holds it.
+set prefix ""
+if {[info exists ::env(PICTURE_INSTANCE_PREFIX)]} {
+    set prefix $::env(PICTURE_INSTANCE_PREFIX)
 }
 
 # macros
@@ -52,37 +58,39 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    switch -glob -- $name {
-        g_hot*.u_p0_slice.* { set row hot0 }
-        g_hot*.u_p1_slice.* { set row hot1 }
-        g_cold* { set row cold }
-        u_control.u_updater.* { set row staging }
-        default { error "macro $name belongs to no row of the floorplan" }
+    if {![string equal -length [string length $prefix] $prefix $name]} {
+        error "macro $name is not under $prefix"
+    }
+    set local [string range $name [string length $prefix] end]
+    switch -glob -- $local {
+        g_hot*.u_p0_slice.* { set group hot0 }
+        g_hot*.u_p1_slice.* { set group hot1 }
+        g_cold* { set group cold }
+        u_control.u_updater.* { set group staging }
+        default { error "macro $name belongs to no group of the floorplan" }
     }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] / $dbu}]
     set y0 [expr {[$box yMin] / $dbu}]
     set x1 [expr {[$box xMax] / $dbu}]
     set y1 [expr {[$box yMax] / $dbu}]
-    dict lappend row_boxes $row [list $x0 $y0 $x1 $y1]
-    gui::highlight_inst $name [dict get $row_highlight $row]
+    dict lappend group_boxes $group [list $x0 $y0 $x1 $y1]
+    gui::highlight_inst $name [dict get $group_highlight $group]
 
     # Tn and Bn as in the plan's drawing
-    if {[regexp {^g_(hot|cold)\\?\[([0-9]+)\\?\]} $name -> kind index]} {
+    if {[regexp {^g_(hot|cold)\\?\[([0-9]+)\\?\]} $local -> kind index]} {
         set tag [expr {$kind eq "hot" ? "T$index" : "B$index"}]
         gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $tag center white 14
-        if {$row eq "hot0"} {
-            dict lappend table_halves $index [list $x0 $y0 $x1 $y1]
-        }
+        dict lappend pair_halves [list $tag $y0] [list $x0 $y0 $x1 $y1]
     }
 }
-foreach row $rows {
-    if {[llength [dict get $row_boxes $row]] == 0} {
-        error "no macro of the $row row in $::env(PICTURE_DEF)"
+foreach group $groups {
+    if {[llength [dict get $group_boxes $group]] == 0} {
+        error "no macro of the $group group in $::env(PICTURE_DEF)"
     }
 }
 
-# extent of each row
+# extent of a set of boxes
 proc row_extent {boxes} {
     set x0 [lindex $boxes 0 0]
     set y0 [lindex $boxes 0 1]
@@ -97,9 +105,25 @@ proc row_extent {boxes} {
     }
     return [list $x0 $y0 $x1 $y1]
 }
+
+# Rows are the table and bank macros that share a south edge, north first.
+# The block has three rows, one a group, and the two-table derivative two,
+# one a pipe with its cold banks in the middle.
+set row_groups {}
+foreach group {hot0 cold hot1} {
+    foreach box [dict get $group_boxes $group] {
+        set row [lindex $box 1]
+        dict lappend row_boxes $row $box
+        if {![dict exists $row_groups $row] || $group ni [dict get $row_groups $row]} {
+            dict lappend row_groups $row $group
+        }
+    }
+}
+set rows [lsort -real -decreasing [dict keys $row_boxes]]
 foreach row $rows {
     dict set extent $row [row_extent [dict get $row_boxes $row]]
 }
+set row_title {hot0 "pipe 0 hot row" cold "cold row" hot1 "pipe 1 hot row" {hot0 cold} "pipe 0 row" {cold hot1} "pipe 1 row"}
 
 set die [$block getDieArea]
 set die_x0 [expr {[$die xMin] / $dbu}]
@@ -109,33 +133,42 @@ set die_y1 [expr {[$die yMax] / $dbu}]
 set legend_x [expr {$die_x1 + 4}]
 set note_y [expr {$die_y0 - 5}]
 
-# row names in the margin on the east
-foreach row {hot0 cold hot1} {
+# row names in the margin on the east, in the colour of the row's tables
+foreach row $rows {
+    set present [dict get $row_groups $row]
+    if {![dict exists $row_title $present]} {
+        error "a row holds the groups $present"
+    }
+    set lead [lsearch -inline -not $present cold]
+    if {$lead eq ""} {
+        set lead cold
+    }
     lassign [dict get $extent $row] x0 y0 x1 y1
-    gui::add_label $legend_x [expr {($y0 + $y1) / 2}] [dict get $row_title $row] "left center" \
-        [dict get $row_colour $row] 12
+    gui::add_label $legend_x [expr {($y0 + $y1) / 2}] [dict get $row_title $present] "left center" \
+        [dict get $group_colour $lead] 12
 }
-lassign [dict get $extent staging] x0 y0 x1 y1
+lassign [row_extent [dict get $group_boxes staging]] x0 y0 x1 y1
 gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] staging center white 9
 
 # channels between the rows
 set channel_colour #b0b0b0
-lassign [dict get $extent hot0] - hot0_y0
-lassign [dict get $extent cold] - cold_y0 - cold_y1
-lassign [dict get $extent hot1] - - - hot1_y1
-foreach y [list [expr {($hot0_y0 + $cold_y1) / 2}] [expr {($cold_y0 + $hot1_y1) / 2}]] {
+foreach north [lrange $rows 0 end-1] south [lrange $rows 1 end] {
+    set y [expr {([lindex [dict get $extent $north] 1] + [lindex [dict get $extent $south] 3]) / 2}]
     gui::add_label $legend_x $y channel "left center" $channel_colour 10
 }
 
-# The table channels line up in every row, so the north row gives their
+# The pair channels line up in every row, so the north row gives their
 # places.
-dict for {index halves} $table_halves {
+dict for {key halves} $pair_halves {
+    if {[lindex $key 1] != [lindex $rows 0]} {
+        continue
+    }
     lassign [lsort -real -index 0 $halves] low high
     gui::add_label [expr {([lindex $low 2] + [lindex $high 0]) / 2}] $note_y c center $channel_colour 10
 }
 
 # bands on either side of the rows
-lassign [row_extent [concat {*}[dict values [dict remove $row_boxes staging]]]] rows_x0 - rows_x1
+lassign [row_extent [concat {*}[dict values $row_boxes]]] rows_x0 - rows_x1
 gui::add_label [expr {($die_x0 + $rows_x0) / 2}] $note_y "west band" center $channel_colour 10
 gui::add_label [expr {($rows_x1 + $die_x1) / 2}] $note_y "east band" center $channel_colour 10
 gui::add_label $legend_x $note_y [format "die %.1f x %.1f um" [expr {$die_x1 - $die_x0}] \

@@ -7,6 +7,7 @@ PICTURE_PYTHON ?= python3
 
 FLOORPLAN_PICTURE_DEF ?= $(TSU_BUILD)/final/$(TSU_TOP).def
 FLOORPLAN_PICTURE ?= $(TSU_BUILD)/reports/floorplan.png
+FLOORPLAN_PICTURE_PREFIX ?=
 ECO_PICTURE_DEF ?= build/tsu_eco/final/tsu.def
 ECO_PICTURE_LIST ?= build/checks_eco/eco_changed.txt
 ECO_PICTURE ?= build/tsu_eco/reports/eco.png
@@ -37,10 +38,11 @@ endef
 
 # floorplan of the frozen design
 $(PICTURE_BUILD)/sums/floorplan: flow-sums-always
-	$(call content_sum,$(FLOORPLAN_PICTURE_DEF) flow/picture_floorplan.tcl flow/picture_blend.py,$(OPENROAD) $(PICTURE_PYTHON) $(PICTURE_RESOLUTION) $(FLOORPLAN_PICTURE))
+	$(call content_sum,$(FLOORPLAN_PICTURE_DEF) flow/picture_floorplan.tcl flow/picture_blend.py,$(OPENROAD) $(PICTURE_PYTHON) $(PICTURE_RESOLUTION) $(FLOORPLAN_PICTURE) $(FLOORPLAN_PICTURE_PREFIX))
 
 $(FLOORPLAN_PICTURE): $(PICTURE_BUILD)/sums/floorplan
-	$(call draw_picture,floorplan,flow/picture_floorplan.tcl,$(FLOORPLAN_PICTURE_DEF),PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF))
+	$(call draw_picture,floorplan,flow/picture_floorplan.tcl,$(FLOORPLAN_PICTURE_DEF),PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) \
+		PICTURE_INSTANCE_PREFIX=$(FLOORPLAN_PICTURE_PREFIX))
 
 floorplan-picture: $(FLOORPLAN_PICTURE)
 
@@ -57,8 +59,9 @@ $(ECO_PICTURE): $(PICTURE_BUILD)/sums/eco
 eco-picture: $(ECO_PICTURE)
 
 # Both pictures must fail on a bad input: a list that names an instance the
-# DEF lacks, a resolution so fine that the picture passes the limit, and a
-# routing image cut short before the blend.
+# DEF lacks, a resolution so fine that the picture passes the limit, a top
+# instance that the block's macros are not under, and a routing image cut
+# short before the blend.
 pictures-bad:
 	@mkdir -p $(PICTURE_BUILD)/bad
 	@printf '%s\n' '# no such cell in any DEF' 'no_such_instance resized' > $(PICTURE_BUILD)/bad/changed_cells.txt
@@ -72,6 +75,11 @@ pictures-bad:
 		> $(PICTURE_BUILD)/bad/floorplan.log 2>&1; then \
 		echo "pictures: the floorplan picture passed at 300 kB or more"; exit 1; fi
 	@grep -q 'is 300 kB or more' $(PICTURE_BUILD)/bad/floorplan.log
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-picture PICTURE_BUILD=$(PICTURE_BUILD)/bad \
+		FLOORPLAN_PICTURE_PREFIX=u_tsu. FLOORPLAN_PICTURE=$(PICTURE_BUILD)/bad/prefix.png \
+		> $(PICTURE_BUILD)/bad/prefix.log 2>&1; then \
+		echo "pictures: the floorplan picture passed macros outside the named top instance"; exit 1; fi
+	@grep -q 'is not under u_tsu\.' $(PICTURE_BUILD)/bad/prefix.log
 	@mkdir -p $(PICTURE_BUILD)/bad/cut_layers
 	@for image in floorplan blank M2 M3 M4 M5 M6 M7; do \
 		{ printf 'P6\n4 2\n255\n'; head -c 24 /dev/zero; } > $(PICTURE_BUILD)/bad/cut_layers/$$image.ppm; done
@@ -80,8 +88,8 @@ pictures-bad:
 		> $(PICTURE_BUILD)/bad/blend.log 2>&1; then \
 		echo "pictures: the blend passed a routing image cut short"; exit 1; fi
 	@grep -q 'M6.ppm holds 9 bytes of pixels' $(PICTURE_BUILD)/bad/blend.log
-	@grep -h 'no instance no_such_instance\|is 300 kB or more\|bytes of pixels' $(PICTURE_BUILD)/bad/eco.log \
-		$(PICTURE_BUILD)/bad/floorplan.log $(PICTURE_BUILD)/bad/blend.log
+	@grep -h 'no instance no_such_instance\|is 300 kB or more\|is not under u_tsu\.\|bytes of pixels' $(PICTURE_BUILD)/bad/eco.log \
+		$(PICTURE_BUILD)/bad/floorplan.log $(PICTURE_BUILD)/bad/prefix.log $(PICTURE_BUILD)/bad/blend.log
 
 # the 1.6 GHz grade's final layout, drawn as the floorplan picture
 .PHONY: grade-picture meco-picture
@@ -93,3 +101,10 @@ grade-picture: grade
 meco-picture: meco
 	$(MAKE) eco-picture PICTURE_BUILD=build/pictures/meco ECO_PICTURE_DEF=$(TSU_MECO_BUILD)/final/$(TSU_TOP).def \
 		ECO_PICTURE_LIST=$(TSU_MECO_BUILD)/reports/meco_changed_cells.txt ECO_PICTURE=$(TSU_MECO_BUILD)/reports/meco.png
+
+# The two-table derivative's final layout, drawn as the floorplan picture,
+# with its two macro rows. Its block sits under the top as u_tsu.
+.PHONY: h2-picture
+h2-picture: h2
+	$(MAKE) floorplan-picture PICTURE_BUILD=build/pictures/h2 FLOORPLAN_PICTURE_DEF=$(TSU_H2_BUILD)/final/$(H2_TOP).def \
+		FLOORPLAN_PICTURE=$(TSU_H2_BUILD)/reports/floorplan.png FLOORPLAN_PICTURE_PREFIX=u_tsu.

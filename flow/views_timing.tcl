@@ -86,7 +86,7 @@ report_checks -from [get_ports scan_en] -${edge}_to $pin -path_delay max -uncons
 set file [open ${out}_crossing_$tag.txt w]
 foreach {name pattern} {request {u_control.u_cdc_target.u_request_sync.first_stage*}
                         acknowledge {u_control.u_ahb_slave.u_acknowledge_sync.first_stage*}} {
-    set cells [get_cells $pattern]
+    set cells [get_cells $::env(VIEWS_INSTANCE_PREFIX)$pattern]
     if {[llength $cells] != 1} {
         error "no single first stage for the $name"
     }
