@@ -292,3 +292,48 @@ The plan for the spare cells of the grade's second revision and for the metal-on
      - minor
      - Each revision bit's wrapper holds a TIEHI and a TIELO side by side, kept with their nets by synthesis (``set_dont_touch``) and fixed by layout, with a simulation model (sim/tie_cells.v) and a stub in the register proof.
      - CONFIG read as 0x4 by the grade's testbench and as 0x14 by check ``metal_revision`` of the patched testbench, on the RTL and on the changed netlist (the sign-off's ``gatesim``); the grade's equivalence check; the change's ``frozen`` check and ``make meco-figures``, which shows only bit 0's tie pins rewired.
+
+Release 1.4 review
+==================
+
+The plan for the two-table derivative ``tsu_h2`` was read against the requirements, the register map, the macro script and the draft limits of the level. These are its five findings. The derivative's RTL had never run at two tables. Its bench, model, coverage and mutant runs, the sign-off's ``rtl`` and ``equiv`` checks and the project's equivalence check and register proof at two tables (run r21) found nothing in the RTL to fix, so its patch h2/rtl.patch holds only the top module and the revision bit, and no row below is an RTL fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The sign-off builds its bench, gate runs, coverage, mutants and ``rtl`` proof from the design description's top, and its bench may not override parameters. With top ``tsu`` the RTL elaborates at four tables, so the proof compares a two-table netlist with four-table RTL, CONFIG reads 4, and a push to target 2 ends OKAY.
+     - serious
+     - h2/rtl.patch adds a top module ``tsu_h2`` that only instantiates ``tsu`` with ``HOT_TABLES`` = 2. Synthesis, both equivalence checks, the design description and the bench take it with no override, and the views name the cell ``tsu_h2``.
+     - The sign-off's ``rtl`` and ``equiv`` checks of ``tsu_h2`` (run r21); ``make h2-equivalence``; check ``two_tables`` of the derivative's bench, which reads CONFIG and pushes to targets 2 and 3 (ERROR expected); ``make h2-bench-target-bad``, where a copy that takes targets up to 3 as legal ends both pushes OKAY and fails that check.
+   * - J2
+     - ``cells`` is the planned size, and the synthesized netlist may hold 1.5 times it, so an SRAM wrapper synthesized as flops would still pass the size bar.
+     - serious as found, no change
+     - None to the limits. The missing macro is caught by the floorplan check's macro count and the sign-off's macro list.
+     - ``make h2-flow-check`` (18 macros) and ``make h2-flow-check-bad``, where a floorplan with one SRAM taken out fails the macro count with 17; the sign-off's ``macros`` check of ``tsu_h2``.
+   * - J3
+     - The metal change's RTL patch moves revision bit 4 to its TIEHI, so a derivative built on it reads CONFIG = 0x12, and the patched model gives 0x12 too.
+     - minor
+     - The derivative's RTL and model patches return the bit to its TIELO, so CONFIG reads 0x02. The metal change's patch stays as released.
+     - Check ``two_tables`` reads CONFIG = 0x02 on the RTL (the sign-off's ``bench``) and on the routed netlist (the sign-off's ``gatesim``); ``make h2-bench-bad`` and ``make h2-model-selftest-bad``, where a copy with the revision at 1 reads 0x12 and fails.
+   * - J4
+     - The crossing target captures its held address and data at the third ``clk`` edge after the request reaches the first synchronizer flop. A ``set_max_delay`` of 2.0 ns on that path would let the data arrive after capture.
+     - minor
+     - ``[timing] max_delay_ns = 0.690`` in the locked limits of ``tsu_h2``.
+     - The sign-off's ``sdc`` and ``crossings`` checks of ``tsu_h2`` (run r21).
+   * - J5
+     - The plan's estimate of the placed instances took the taps down with the tables, where they follow the row area.
+     - minor
+     - The plan expected about 37,000 placed instances and 19,000 synthesized cells.
+     - The first synthesis gives 20,368 cells (run r20) and the routed layout 33,898 placed instances (run r21), since the two macro rows cut the rows into fewer segments and so need fewer taps than the estimate kept. The plan's section "Release 1.4: two-table derivative" gives the corrected figures, and ``make h2-layout-checks`` holds the count to 1.1 times 37,000.
+
+The sign-off's mutant draw on ``tsu_h2`` caught enough to pass and left two survivors (run r21):
+
+* Bit 11 of pipe 0's window-drop adder stuck at 0. The bench never drops 2,048 lookups, so the counter never reaches that bit. ``make h2-drop-sim`` takes both window-drop counters of the derivative's RTL to 0xFFFF through its ports, and ``make h2-drop-sim-mutant`` runs it with exactly this fault forced, and it fails on the reads of ``P0_WINDOW_DROPS``.
+* ``w1_fill`` stuck at 1 in the updater's load of ``w1_cold``, so that register keeps a stale entry's cold bit after a window and at an empty commit in place of 0. Every reader of ``w1_cold`` is a write-hit term that ANDs it with ``write_valid``, and ``write_valid`` is low in every cycle in which the mutant's value differs, so no port can see the change. This was found by reading the RTL (tsu_updater.sv, tsu_cold_bank.sv, tsu_hot_slice.sv) and was not proved by a tool. No test can kill an equivalent mutant, and it stays counted as a survivor.

@@ -477,3 +477,94 @@ Later changes
 -------------
 
 The spare clusters hold combinational cells and tie cells but no flop, because the scan swap, the chain stitching and the register proof take every flop as a scanned register clocked from a port or a clock gate, and a tied-off flop on no chain would break full scan. A later change that needs a new register, or a change to a chain, therefore needs new base layers. In metal alone, only the logic between existing registers can be changed, through spare gates. After this change 1,048 of the 1,078 spare cells are left in 77 clusters (run r16), and a next revision number is set by the same rewire at the tie pair of each CONFIG bit 4 to 7 that changes.
+
+Release 1.4: the two-table derivative tsu_h2
+============================================
+
+``tsu_h2`` is the block with two hot tables, for a chip that needs the smaller part. It is a layout of its own, from synthesis to GDS on the updated kit at 1.45 GHz, with the cell name ``tsu_h2``, so a chip can hold it beside ``tsu``. Its top only instantiates the block with ``HOT_TABLES`` = 2, so every instance name inside starts with ``u_tsu.``. The interface specification, section "The two-table derivative tsu_h2", lists what its ports and registers do differently. ``make views`` builds its views into build/views/tsu_h2/ with the same files as above, named ``tsu_h2.*``, and checks them the same way (900 pins; the models agree with flat timing within -0.89 ps for setup and -0.34 ps for hold at SS). Figures in this section come from its sign-off run r21 and ``make views`` on that layout.
+
+Outline and pins
+----------------
+
+The outline is 239.328 x 149.580 um (35,798.7 um2), long side east-west, placed R0 only. The tables stand in two rows that follow the pipes, pipe 0's north and pipe 1's south, so the picture doc/images/tsu_h2.png differs from ``tsu``'s three rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 12 10 16
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Span (um from the south-west corner)
+   * - West
+     - ``p0_req_*`` (north), ``commit_*``, ``cold_phase``, ``lookup_ready``, ``clk`` and ``rst_n`` (centre), ``p1_req_*`` (south)
+     - M4, M6
+     - 74
+     - y 3.948 to 145.644
+   * - East
+     - ``p0_rsp_*`` (north half), ``p1_rsp_*`` (south half)
+     - M4, M6
+     - 696
+     - y 3.276 to 146.320
+   * - North
+     - ``hclk``, ``hresetn``, ``ahb_*``, above the west band
+     - M5, M7
+     - 95
+     - x 3.276 to 27.036
+   * - South
+     - ``scan_in``, ``scan_out``, ``scan_en``
+     - M5, M7
+     - 33
+     - x 6.684 to 232.620
+   * - Over the die
+     - ``VDD``, ``VSS``
+     - M9
+     - 11 + 11 straps
+     - see below
+
+The east edge keeps ``tsu``'s bit order with two hot tables: pipe 0's half runs from ``p0_rsp_hot_valid[0]`` on M6 at y = 146.320 um to ``p0_rsp_cold_data[113]`` on M4 at y = 74.892 um, and pipe 1's half from ``p1_rsp_hot_valid[0]`` at y = 74.704 um to ``p1_rsp_cold_data[113]`` at y = 3.276 um. ``clk`` enters on the west edge at y = 74.128 um on M6, with ``rst_n`` beside it. The abstract closes M1 to M8 over the outline as for ``tsu``, and the same 2.16 um halo is suggested.
+
+Power and current
+-----------------
+
+The M9 supply straps keep ``tsu``'s pitch and offsets, 1.6 um wide and 21.6 um apart, from y = 2.151 to 147.429 um: ``VDD`` at x = 8.56 + 21.6 k to 10.16 + 21.6 k and ``VSS`` at x = 5.36 + 21.6 k to 6.96 + 21.6 k, k = 0 to 10. A chip whose M9 pitch serves ``tsu`` therefore serves ``tsu_h2`` at the same x offsets. With each of the 18 SRAMs counted at 4 mW, the block draws 154.9 mW in the testbench workload, about 221 mA on each rail at 0.7 V, against 319 mA for ``tsu``. Its own static drop with ideal supplies on its 22 M9 straps is 2.15% on ``VDD`` (15.0 mV) and 2.02% on ``VSS`` (14.2 mV), both at the staging SRAMs in the west band, which leaves the chip 0.35% (2.5 mV) on ``VDD`` and 0.48% (3.4 mV) on ``VSS`` down to the pins.
+
+Timing model and crossing
+-------------------------
+
+The chip must time ``tsu_h2`` with its own models. The crossing delay is 279.8 ps at SS (142.5 ps for the request, 137.3 ps for the acknowledge), so with ``clk`` at 690 ps an access alone takes 4 + floor(3,730 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,350 / 2,000) = 7, as for ``tsu`` ("Register crossing wait states"). ``scan_en`` reaches its 7,938 SE pins at 415.5 ps at the latest at SS (slew 124.2 ps).
+
+Scan chains
+-----------
+
+The 16 chains keep ``tsu``'s ports and clocks and hold all 6,887 flops. They were stitched by location in this layout and traced from its netlist by tests/scan_chains.py, and ``make h2-scan-sim`` passes every chain. The longest takes 453 shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverting
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``clk``
+     - 453 each
+     - no
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 452 each
+     - yes
+   * - 15
+     - ``hclk``
+     - 97
+     - yes
+
+What differs from tsu
+---------------------
+
+* Two hot tables a pipe: hot request and result buses two tables wide, CONFIG 0x02, targets 2 and 3 illegal, the bits of tables 2 and 3 reading zero.
+* A lookup to a table that is not live answers with error high from reset on, as after release 1.3's metal change.
+* A smaller outline (8.5% less area than ``tsu``'s 39,103 um2) with fewer pins and M9 straps, and its own timing models, chain lengths and power.
+* 77 spare clusters (1,078 cells) in its standard-cell area and a metal revision in CONFIG bits 7:4, now 0, so a later change can be made in metal alone as on the 1.6 GHz grade's second revision.

@@ -130,7 +130,7 @@ Counts are per half word, so one lookup can add up to two. Three or more flipped
 Table-live mask
 ---------------
 
-Each hot table and the cold table has a live bit. A lookup to a table that is not live still completes on the same schedule, with valid high and data zero. Its ECC errors are not counted and set no uncorrectable-table flag, whether ECC is enabled or not. Up to release 1.2 its error bit is low, so the action stage can't tell it from a hit on an all-zero entry. Release 1.3's metal change on the 1.6 GHz grade (``tsu_1600_meco``) sets the error bit for it instead. The base revision of ``tsu_1600`` still answers with error low.
+Each hot table and the cold table has a live bit. A lookup to a table that is not live still completes on the same schedule, with valid high and data zero. Its ECC errors are not counted and set no uncorrectable-table flag, whether ECC is enabled or not. Up to release 1.2 its error bit is low, so the action stage can't tell it from a hit on an all-zero entry. Release 1.3's metal change on the 1.6 GHz grade (``tsu_1600_meco``) sets the error bit for it instead, and so does release 1.4's two-table derivative ``tsu_h2``, which carries that change in its RTL. The base revision of ``tsu_1600`` still answers with error low.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Each hot table and the cold table has a live bit. A lookup to a table that is no
      - zero
      - low
      - no
-   * - Table not live, after release 1.3's metal change
+   * - Table not live, after release 1.3's metal change and on ``tsu_h2``
      - high
      - zero
      - high
@@ -433,3 +433,44 @@ Test ports
      - out
      - 16
      - Chain outputs. Low in the RTL, connected when the chains are stitched.
+
+The two-table derivative ``tsu_h2``
+===================================
+
+Release 1.4's ``tsu_h2`` is a block of its own, with the cell name ``tsu_h2``, so that a chip can hold it beside ``tsu``. Its top only instantiates the table sharing unit with ``H`` = 2 as ``u_tsu``. Everything on this page holds for it with ``H`` = 2, and these are the differences from ``tsu``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tsu``
+     - ``tsu_h2``
+   * - Hot tables per pipe
+     - 4
+     - 2. ``pn_req_hot_valid``, ``pn_rsp_hot_valid`` and ``pn_rsp_hot_error`` are 2 bits, ``pn_req_hot_index`` 16 bits and ``pn_rsp_hot_data`` 228 bits. The other ports keep their names and widths.
+   * - CONFIG
+     - 0x04
+     - 0x02: bits 2:0 read 2 and the metal revision in bits 7:4 reads 0, as the first revision of a new base.
+   * - STAGE_ENTRY target
+     - 0 to 3 and 4 legal
+     - 0, 1 and 4 legal. A STAGE_PUSH with target 2 or 3 ends with the ERROR response and changes nothing, as any illegal target does.
+   * - Live bits of CONTROL and CONTROL_ACTIVE
+     - 4 to 8
+     - 4, 5 and 8. Bits 6 and 7 read 0 and ignore writes.
+   * - P0_UNCORRECTABLE_TABLES and P1_UNCORRECTABLE_TABLES
+     - bits 0 to 3 and 4
+     - bits 0, 1 and 4. Bits 2 and 3 read 0.
+   * - A lookup to a table that is not live
+     - error low
+     - error high, from reset on, until a commit makes its table live (the table above)
+   * - Results per pipe per 1,000 cycles with every slot used
+     - 4,500
+     - 2,500 (two hot results every cycle and a cold result every second cycle)
+   * - Latency
+     - 7 cycles hot, 7 cold local, 7 cold remote
+     - the same
+   * - Clocks, resets, commit ports, AHB-Lite port and scan ports
+     - as above
+     - the same, with the same 16 chains
+
+The integration notes, section "Release 1.4: the two-table derivative tsu_h2", give its outline, pins, power and chains.

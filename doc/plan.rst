@@ -514,6 +514,83 @@ The change
 
 D_new = D_old OR (D of the S7 valid register AND NOT live), where both D nets already carry the reset and NOT live is the live snapshot register's QN. flow/meco.tcl takes, for each error register, the AND2 and the OR2 of the nearest cluster that has both, and a BUFx2 beside the snapshot register, so that QN, which also starts the late accept paths, sees only one more input. It moves revision bit 0's readers to its TIEHI, removes the wires of every net whose pins changed and routes them again incrementally. It adds, removes, moves and resizes no cell and stops if any cell moved. The locked limits hold base layers, clock tree, ports, pins, pin order and outline to the grade's final DEF.
 
+Release 1.4: two-table derivative
+=================================
+
+The specification accepts 2 to 4 hot tables. ``tsu_h2`` is the block with two, in an outline of its own, at 690 ps on the updated kit. Its sources are release 1.1's patched RTL with the grade's revision patch and the metal change's patches, then the derivative's own patches in h2/. The RTL patch adds a top module ``tsu_h2`` that only instantiates ``tsu`` with ``HOT_TABLES`` = 2 as ``u_tsu``, and sets the metal revision back to 0, so CONFIG reads 0x02. Synthesis, the equivalence check, the sign-off's design and the bench all take ``tsu_h2`` as the top, and no tool overrides a parameter. The released levels keep their sources and layouts.
+
+Size
+----
+
+The plan expected about 19,000 synthesized cells and 37,000 placed instances, taking ``tsu``'s 9,600 taps as they were. The first synthesis (run r20) gives 20,368 cells, and the routed design of run r21 33,898 placed instances. The cells come within 7% of the estimate. The taps do not, because end caps come two to a row segment and the macro rows here sit against the core edges. The floorplan cuts its rows into 2,138 segments and places 5,195 taps, where ``tsu``'s three macro rows cut 4,443 segments and take 9,504. The spare clusters add 1,078 cells. The planned size of ``tsu_h2`` is therefore about 20,000 synthesized cells and 34,000 placed instances, and the project's size check holds the routed design to 1.1 times 37,000 (``make h2-layout-checks``). The locked ``cells`` of 96,000 is twice the specification's 48,000, as for the other levels, and the missing-macro case is left to the floorplan check's macro count and the sign-off's macro list (design review, finding J2).
+
+Floorplan
+---------
+
+The 16 large SRAMs are 16.72 x 42.0 um and can't be turned, so the macro rows set the outline. Three rows of 42 um do not fit the core height that 62% would give at 1.6:1, so the tables stand in two rows that follow the pipes::
+
+                   ahb_*, hclk, hresetn
+                +------------+---------------------------------------+----------+
+                | AHB slave  |  T0|c|T0   B0|c|B0   B1|c|B1   T1|c|T1  |          |
+   p0_req_*     | ingress 0  |             pipe 0 row                |          | p0_rsp_*
+                |            |                                       |   east   |
+   commit_*,    |  staging   |    channel: cold request and return   |   band   |
+   clk, rst_n   |  updater   |    crossbars, hot write bus           | S5 to S7 |
+                |            |                                       |          |
+   p1_req_*     | ingress 1  |  T0|c|T0   B2|c|B2   B3|c|B3   T1|c|T1  |          | p1_rsp_*
+                |            |             pipe 1 row                |          |
+                +------------+---------------------------------------+----------+
+                  west band                 scan_*
+
+Each pipe's row holds its hot tables at the ends and its cold banks between them, so a remote cold lookup crosses only the channel between the rows. Neighbouring pairs stand one halo (1.08 um) apart, because abutting SRAMs would put their M4 blockages 40 nm apart, below the M4 spacing rule, and the router would be left a spacing fault it can't mend between two macros.
+
+The smallest outline follows from the width. A pair takes 2 x 16.72 + 12 = 45.44 um, and a row of four pairs with three gaps 4 x 45.44 + 3 x 1.08 = 185.0 um. With a west band of 25 um for the staging SRAMs and the updater and an east band of 25 um for the action stages, the core must be at least 235.0 um wide. A die of whole rows at 1.6:1 has a height of 4.32 + 0.27 k um and a core width of 2.592 + 0.432 k um for k rows, so k = 538 is the smallest that holds the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 239.328 x 149.580 um, 35,798.7 um2 (8.5% below ``tsu``)
+   * - Core
+     - 235.008 x 145.260 um, 34,137.3 um2
+   * - Channel between the rows
+     - 145.26 - 2 x (42.0 + 1.08) = 59.1 um
+   * - Utilization at the floorplan
+     - 46.9% (3,384 um2 of cells, 502 um2 more for scan flops, 5,195 taps, 11,958 um2 of SRAMs)
+
+The staging SRAMs (2 x 21.6 um and the 6.48 um pin gap) stand in the west band at the centre line, inside the channel's height. The pins keep ``tsu``'s edges and order. The east edge carries 696 result pins on about 143 um, one M4 track in 8.6 and one M6 track in 6.4. flow/macros.tcl finds the SRAMs by name pattern and lays them out in two rows when the level's settings ask for it, and flow/floorplan.tcl reads flow/h2/settings.tcl on top of the block's settings. The released levels' floorplan databases come out byte-identical.
+
+Spare clusters follow release 1.3's rules, with the same script (flow/spares.tcl), and each pipe's three S7 error and three valid registers stand in a column at the east edge with a cluster of their own. The grade's 50 ps of extra setup room on those registers is not kept. The first pass (run r20) placed 73 clusters (1,022 cells), and the north-west corner held four clusters over 957 um2, one per 239 um2, where release 1.3's rule asks for one per 200 um2 and the spare check fails above 220. The tiles carry their count from one to the next, so a small doubled region can end one cluster short. The derivative's settings therefore set ``spare_dense_floor`` to 200 um2, and flow/spares.tcl then adds clusters to the east band and the north-west corner until each holds one per 200 um2 of its own free row area, each at the point of the region farthest from every cluster. Run r21 has 77 clusters and 1,078 cells, 3.18% of the placed instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Standard-cell area
+     - Clusters
+     - One cluster per
+   * - east band (25 um)
+     - 3,538 um2
+     - 20
+     - 177 um2
+   * - north-west corner (40 um)
+     - 957 um2
+     - 5
+     - 191 um2
+   * - elsewhere
+     - 16,060 um2
+     - 52
+     - 309 um2
+
+No standard cell lies more than 19.3 um from a cluster. The share is above the grade's 2.16% because the derivative has fewer cells over a channel area of the same kind.
+
+Placed timing and freeze
+------------------------
+
+Placed with its scan flops and clock gates, at SS with 5% OCV and 20 ps of setup uncertainty, the derivative has a setup WNS of +38.9 ps against 690 ps in run r21 (+42.1 ps in run r20), so it meets the period where up to 5% (34.5 ps) short would have been accepted at placement. The RTL patch h2/rtl.patch and the outline were frozen there. The die is 239.328 x 149.580 um, 35,798.7 um2, and it becomes a goal on ``die_area_um2`` in the locked limits.
+
 Size
 ====
 

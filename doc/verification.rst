@@ -234,11 +234,18 @@ Verilator 5.046 stops on the bench's width and delay warnings unless it is given
 Counter saturation
 ------------------
 
-Only the phase-drop counters are taken to their top through the ports, because a pipe can drop a cold lookup in every second cycle. The window-drop counters would need about 260,000 cycles, since every window slot needs a push over AHB (about 20 cycles) and gives at most five drops. A 32-bit error counter grows by at most nine half words per cycle on average (two for each hot table, and two for the cold table every second cycle), so it would take some 480 million cycles.
+In the locked bench only the phase-drop counters are taken to their top through the ports, because a pipe can drop a cold lookup in every second cycle. The window-drop counters need some 450,000 cycles, since every window slot needs a push over AHB (about 20 cycles) and gives at most five drops, so a bench of the project's own takes them there ("Window-drop counters at their top", below). A 32-bit error counter grows by at most nine half words per cycle on average (two for each hot table, and two for the cold table every second cycle), so it would take some 480 million cycles.
 
 For the error counters ``+test=saturation`` takes ``+counter_start=H`` (hex). With it, the four error counters must read H when the rounds of the run begin, and the bench raises its variable ``counter_start_due`` a few quiet cycles before. The bench drives the design through its ports alone, so that it also runs on the netlists, and H has to be put there from outside. ``make counter-sim`` runs the RTL under a wrapper (tests/counter_saturation_tb.sv) that instantiates ``tsu_tb`` and deposits H into the four counter registers when ``counter_start_due`` rises. The sign-off runs the bench without it. With H = FFFFFFF9 the first round leaves the counters at 0xFFFFFFFD, and the second takes them to 0xFFFFFFFF with three or more counts arriving in one cycle. They must then stay at 0xFFFFFFFF, and count from zero after a clear.
 
 Without the deposit, ``+counter_start=FFFFFFF9`` makes the run fail at its first counter read (``counter 0x060 reads 0, expected 4294967289``), and ``make counter-sim-bad`` requires that failure. Against a copy of the RTL whose counters wrap instead of saturating, the run fails on both phase-drop counters (``reads 5, expected 65535``) and, with the deposit, on all four error counters.
+
+Window-drop counters at their top
+---------------------------------
+
+The locked bench takes the phase-drop counters to their top, and the window-drop counters only to a few hundred. ``make drop-sim`` runs a bench of the project's own (tests/window_drop_tb.sv) that takes both window-drop counters to 0xFFFF through the ports with real drops and no deposit. It stages full batches of 128 entries over AHB, and in each window slot presents as many lookups as the slot may drop. It reads both counters after every window, checks the top reached from 0xFFFC in one slot of several drops, the second pipe's top while the first stays there, 1,280 more drops of each pipe past the top, and the clear of one counter alone, and it checks every window's ``commit_slots`` and ``commit_done`` and every result port against the lookups that were not dropped. On release 1.1's RTL it takes 451,751 ``clk`` cycles and 161 counter reads, and ``make drop-sim-netlist`` passes the same run on ``tsu_eco2``'s routed netlist, which is proved equal to that RTL. ``make drop-sim-bad`` runs it on a copy whose counters wrap instead of saturating, and it must fail in the checks top, second_top, past_top and clear alone, with ``P0_WINDOW_DROPS reads 0x00000001, expected 0x0000ffff``.
+
+With ``WINDOW_DROP_H2`` defined the same bench drives ``tsu_h2``, with two hot tables and the error bit of a lookup to a table that is not live expected high (``make h2-drop-sim``, 746,531 cycles). ``make h2-drop-sim-mutant`` forces bit 11 of pipe 0's window-drop adder to 0, the sign-off's surviving mutant of ``tsu_h2``, and the run must fail on reads of ``P0_WINDOW_DROPS`` alone.
 
 Release 1.1: uncorrectable-table flags
 ======================================
@@ -481,9 +488,9 @@ Scan mode is proved by neither this check nor the equivalence check, and rests o
 Continuous integration
 ======================
 
-CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` first builds the updated kit and the patched sources of releases 1.1, 1.2 and 1.3, then runs three lists of targets side by side, the RTL checks, the layout of the released levels and the layout of the 1.6 GHz grade with its metal change, each in the order below, and last the checks that read every level. It fails when any target fails. A target whose name ends in ``-bad`` or ``-mutant`` runs a check on a bad input and passes only when that check fails for the expected reason.
+CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 where they are missing and works with an empty HOME. ``make test`` first builds the updated kit and the patched sources of releases 1.1 to 1.4, then runs seven lists of targets side by side, each in the order below, and last the checks that read every level. The RTL checks are split by their sources into four lists, because the sign-off command's function checks of ``tsu``, ``tsu_eco2`` and ``tsu_h2``, mutants included, take about as long as a layout each. The other three lists are the layout of the released levels, the 1.6 GHz grade with its metal change, and the two-table derivative. It fails when any target fails. A target whose name ends in ``-bad`` or ``-mutant`` runs a check on a bad input and passes only when that check fails for the expected reason.
 
-.. list-table:: RTL checks (``make test-function``)
+.. list-table:: RTL checks of the block (``make test-function``)
    :header-rows: 1
 
    * - Step
@@ -492,16 +499,42 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``model-selftest``, ``vectors-check``
    * - The sign-off command's lock, design, bench, coverage and mutant checks on the RTL
      - ``function``
-   * - Four-state reset simulation and counter saturation, each with its bad case
-     - ``reset-sim``, ``reset-sim-bad``, ``counter-sim``, ``counter-sim-bad``
-   * - Release 1.1: the patched model's self-test and the sign-off command's function checks on the patched design
+   * - Four-state reset simulation, counter saturation and the window-drop counters at their top, each with its bad case
+     - ``reset-sim``, ``reset-sim-bad``, ``counter-sim``, ``counter-sim-bad``, ``drop-sim``, ``drop-sim-bad``
+
+.. list-table:: RTL checks of release 1.1 (``make test-function-eco2``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - The patched model's self-test and the sign-off command's function checks on the patched design
      - ``eco2-model-selftest``, ``eco2-function``
-   * - Release 1.1: the extra simulator runs ("Runs outside the sign-off") with their bad cases
+   * - The extra simulator runs ("Runs outside the sign-off") with their bad cases
      - ``eco2-bench-base``, ``eco2-bench-bad``, ``eco2-counter-sim``, ``eco2-counter-sim-bad``, ``eco2-flags-sim``, ``eco2-flags-sim-bad``
+
+.. list-table:: RTL checks of the grade and its metal change (``make test-function-grade``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
    * - Release 1.2: the sign-off command's lock, design and bench checks with ``clk`` at 625 ps, the wait states at exactly 625 ps with their bad case and the surviving mutant, and STATUS bit 3 with its bad case
      - ``grade-function``, ``grade-ahb-sim``, ``grade-ahb-sim-bad``, ``grade-ahb-sim-mutant``, ``commit-answer-sim``, ``commit-answer-sim-bad``
    * - Release 1.3: the metal change's patched model, the sign-off command's lock, design and bench checks on its patched RTL, and its testbench on the grade's RTL and on a copy with the draft's reset term, both of which must fail in the new checks alone
      - ``meco-model-selftest``, ``meco-function``, ``meco-bench-base``, ``meco-bench-bad``
+
+.. list-table:: RTL checks of the two-table derivative (``make test-function-h2``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - The model at two tables, and its bad case with the metal change's revision left at 1
+     - ``h2-model-selftest``, ``h2-model-selftest-bad``
+   * - The sign-off command's lock, design, bench, coverage and mutant checks on ``tsu_h2``, with vectors made by the model at two tables
+     - ``h2-function``
+   * - The bench's ``two_tables`` check on drafts with CONFIG at 0x12 and with targets 2 and 3 legal, each of which must fail in that check alone
+     - ``h2-bench-bad``, ``h2-bench-target-bad``
+   * - Four-state reset through the top ``tsu_h2``, the window-drop counters at their top, and the sign-off's surviving mutant, each with its bad case
+     - ``h2-reset-sim``, ``h2-reset-sim-bad``, ``h2-drop-sim``, ``h2-drop-sim-mutant``
 
 .. list-table:: Layout of the released levels (``make test-layout``)
    :header-rows: 1
@@ -543,6 +576,22 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
    * - Release 1.3: the metal change on the grade's routed database, its netlist proved equal to the patched RTL and different from the grade's, the scan shift through every chain, its spare clusters with some in use, and its figures
      - ``meco``, ``meco-equivalence``, ``meco-scan-sim``, ``meco-spare-check``, ``meco-figures``
 
+.. list-table:: Layout of the two-table derivative (``make test-h2``)
+   :header-rows: 1
+
+   * - Step
+     - Targets
+   * - The floorplan check with 18 macros, two macro rows and the derivative's utilization, and its bad case with one SRAM missing
+     - ``h2-flow-check``, ``h2-flow-check-bad``
+   * - The sign-off command's early checks on the placed DEF
+     - ``h2-early``
+   * - ``tsu_h2`` at full size from synthesis through detailed routing, the last repair, fill and the GDS, and its route gate
+     - ``h2``, ``h2-gate``
+   * - The routed netlist proved equal to the RTL of ``tsu_h2``, and the scan shift through every chain, each with its bad case
+     - ``h2-equivalence``, ``h2-equivalence-bad``, ``h2-scan-sim``, ``h2-scan-sim-bad``
+   * - Spare clusters on the placed and routed DEFs with the north-west corner's bad case, every row site covered by a cell, and the SLVT share, instance count and banned cells
+     - ``h2-spare-check``, ``h2-spare-check-bad``, ``h2-fill-check``, ``h2-layout-checks``
+
 .. list-table:: Every level (``make test-levels``)
    :header-rows: 1
 
@@ -550,11 +599,15 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - Targets
    * - The grade's SLVT share, instance count, banned cells and footprint against the 1.45 GHz block, and the footprint check's bad case
      - ``grade-layout-checks``, ``grade-footprint-bad``
-   * - Every register's next state of all five routed netlists proved against their RTL
+   * - Bad cases of the derivative's size check and of its fill check (the grade's layout, which leaves row sites empty)
+     - ``h2-checks-bad``, ``h2-fill-check-bad``
+   * - The window-drop counters at their top on ``tsu_eco2``'s routed netlist
+     - ``drop-sim-netlist``
+   * - Every register's next state of all six routed netlists proved against their RTL
      - ``register-proof``
    * - The router's DRC markers over the whole die of every level
      - ``drc-count``, ``drc-count-bad``
-   * - Bad inputs of the pictures, then the hand-off views of all five designs with their checks
+   * - Bad inputs of the pictures, then the hand-off views of all six designs with their checks
      - ``pictures-bad``, ``views``, ``views-check-bad``
 
 The route gates fail on a router DRC marker, overflow, unrouted net, illegal placement, open supply pin or negative slack that signoff/pending does not list. The README gives the time that CI takes.

@@ -187,3 +187,21 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 250.1 x 156.3, 65.2%
      - r19_replaced_machine_release13.rst
+   * - r20
+     - ``tsu_h2``, the two-table derivative, from synthesis through detailed routing and the GDS at commit abd4d95 (flow's figures); the north-west corner's spare density short
+     - +70.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 46.9% at the floorplan
+     - r20_h2_first_pass.rst
+   * - r21
+     - ``tsu_h2`` with the corner's spare floor, and its sign-off in the project's folder: every check but ``record`` (sign-off figures)
+     - +81.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 49.1%
+     - r21_h2_spares_signoff.rst
