@@ -147,7 +147,11 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 		--out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$*.status
 	@tail -n 3 $(SIGNOFF_OUT)/$*.log
 
-signoff: finish eco eco2 grade meco h2
+# The derivative's bench reads vectors that its model makes at two tables,
+# outside the copied sources (checks/h2_function.mk).
+signoff-level-tsu_h2: h2-vectors
+
+signoff: finish eco eco2 grade meco h2 h2-vectors
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) --no-print-directory $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
