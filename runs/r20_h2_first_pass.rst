@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r20: first full pass of the two-table derivative ``tsu_h2``
-==========================================================
+===========================================================
 
 ``make h2`` at commit abd4d95, on 8 threads, from the patched sources through synthesis, floorplan, grid, spare clusters, placement, clock trees, global and detailed routing, the last repair, fill and the GDS. The layout took under a minute on this machine.
 

@@ -205,3 +205,21 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 239.3 x 149.6, 49.1%
      - r21_h2_spares_signoff.rst
+   * - r22
+     - six-level ``make signoff --record`` from a clean clone of cb555d7, stopped: three released levels SIGNOFF PASS, ``tsu_h2``'s bench without its vectors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r22_six_level_signoff_stopped.rst
+   * - r23
+     - six-level ``make signoff --record`` from a clean clone of ff6885a: SIGNOFF PASS on each, every own check passing, 18 rows of ``tsu_h2`` added to runs/signoff.csv and the others unchanged (sign-off figures of ``tsu_h2``)
+     - +81.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 49.1%
+     - r23_six_level_signoff.rst

@@ -89,3 +89,21 @@ tsu_eco2,setup_slack_ns,0.045101
 tsu_eco2,synth_cells,28429
 tsu_eco2,timed_endpoints,47298
 tsu_eco2,wire_length_um,506619
+tsu_h2,bench_cycles,13788
+tsu_h2,bench_latency_cold_local_cycles,7
+tsu_h2,bench_latency_cold_remote_cycles,7
+tsu_h2,bench_latency_hot_cycles,7
+tsu_h2,bench_pipe_results_per_kcycle,2500
+tsu_h2,cell_area_um2,4658.54
+tsu_h2,core_area_um2,34137.3
+tsu_h2,die_area_um2,35798.7
+tsu_h2,excepted_endpoints,316
+tsu_h2,exceptions,14
+tsu_h2,hold_slack_ns,0.009265
+tsu_h2,max_delays_ns,0.69
+tsu_h2,period_ns,0.69
+tsu_h2,power_mw,154.919
+tsu_h2,setup_slack_ns,0.081647
+tsu_h2,synth_cells,20350
+tsu_h2,timed_endpoints,33806
+tsu_h2,wire_length_um,333905
