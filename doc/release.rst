@@ -2,6 +2,98 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 adds ``tsu_h2``, the block with two hot tables a pipe, for a chip that needs the smaller part. It carries release 1.3's function, the metal change's error bit included, with the metal revision back at 0, and it is a layout of its own from synthesis to GDS on the updated kit at 1.45 GHz, in an outline of its own with the tables in two rows that follow the pipes and spare clusters as the grade has them. The plan's section "Release 1.4: two-table derivative" gives its size, floorplan and freeze, and the integration notes' section "Release 1.4: the two-table derivative tsu_h2" what the chip sees. ``tsu``, ``tsu_eco``, ``tsu_eco2``, ``tsu_1600`` and ``tsu_1600_meco`` keep their inputs, layouts and recorded figures.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - The derivative's RTL patch (top module ``tsu_h2`` with ``HOT_TABLES`` = 2, revision bit 4 back on its TIELO), model and bench patches, design description
+     - h2/, flow/h2.mk
+   * - Layout from synthesis to GDS: two macro rows, the level's settings, grid, spare clusters with the doubled regions' floor, placement, clock trees, routing, last repair
+     - flow/h2/, flow/macros.tcl, flow/floorplan.tcl, flow/spares.tcl, tools/h2.mk
+   * - Sign-off configuration with the locked limits of the level
+     - signoff/tsu_h2.toml, signoff/tsu_h2_design.toml, signoff/tsu_h2.limits.toml
+   * - The project's checks: floorplan with 18 macros, early check, route gate, equivalence, scan shift, reset, spare clusters, fill, size, register proof, DRC count, bench drafts, window-drop counters at their top
+     - checks/h2_checks.mk, checks/h2_function.mk, checks/gate_trace.py, tools/h2_equivalence.mk, tools/h2_sim.mk, tools/drop_sim.mk
+   * - Hand-off views with the cell name ``tsu_h2``, and the picture
+     - flow/views.mk (``make views``), doc/images/tsu_h2.png (``make h2-picture``)
+
+The layout is build/tsu_h2/final/, and ``make views`` builds its views into build/views/tsu_h2/.
+
+Size, outline and spare cells
+-----------------------------
+
+The first synthesis gave 20,368 cells against the plan's 19,000, and the routed layout has 33,898 placed instances against 37,000: the two macro rows cut the rows into 2,138 segments, where ``tsu``'s three cut 4,443, so the taps are 5,195, not the 9,600 that the plan kept (design review, finding J5). The outline is 239.328 x 149.580 um, 35,798.7 um2, the smallest 1.6:1 die of whole rows that holds two rows of four table pairs with the west and east bands of 25 um. It was fixed with the RTL patch when placed timing met the period (run r20), and it joins the locked limits as a goal on ``die_area_um2``.
+
+Release 1.3's spare rules left the north-west corner one cluster short in this outline (four clusters over 957 um2, run r20), since the tiles carry their count from one to the next. The derivative's settings set a floor of one cluster per 200 um2 of free row area in the east band and the north-west corner, and flow/spares.tcl fills both regions up to it. The grade sets no floor, so its clusters stay as they were. Run r21 has 77 clusters and 1,078 cells, 3.18% of the placed instances, one per 177 um2 in the east band, 191 um2 in the corner and 309 um2 elsewhere, with no standard cell more than 19.3 um from a cluster.
+
+Sign-off
+--------
+
+Run r21 signed off ``tsu_h2`` in the project's folder with every check but ``record``. A first clean-clone ``make signoff --record`` (run r22) failed the derivative's bench for lack of its vectors, which only ``make h2-function`` made; ``make signoff`` now makes them first. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit ff6885a (run r23) then rebuilt all six levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 3,852 s. All six end SIGNOFF PASS, every own check passes, the 90 recorded rows of the five earlier levels stay as they were, and 18 rows of ``tsu_h2`` were added. ``signoff run signoff/tsu_h2.toml --release -j 4`` then passed in that clone (run r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsu_h2`` (run r23)
+   * - setup WNS, func at SS, TT and FF
+     - +81.6, +159.0, +197.2 ps
+   * - setup WNS, shift at SS
+     - +290.8 ps
+   * - hold WNS at SS, TT and FF
+     - +27.0, +15.8, +9.3 ps
+   * - latency, hot, local cold, remote cold; results per pipe per 1,000 cycles
+     - 7, 7, 7; 2,500
+   * - CONFIG on the RTL and the routed netlist
+     - 0x02 (check ``two_tables`` in the bench and the gate-level runs)
+   * - static IR drop, VDD and VSS
+     - 2.15%, 2.02%
+   * - workload power
+     - 154.92 mW
+   * - synthesized cells, placed instances, utilization, SLVT share
+     - 20,325 (as the size check counts them), 33,898, 49.1%, 3.16%
+   * - coverage; mutants caught
+     - 100%, 100%; 28 of 30, 20 of 20
+   * - router DRC over the whole die; register proof points
+     - 0; 8,959
+   * - DRC sample
+     - 72 of 360 windows, 45,364 markers in 13 stock rules, none judged
+
+The two mutant survivors are discussed in the design review, section "Release 1.4 review". The bench, model, coverage, mutant runs and the proofs at two tables found nothing to fix in the RTL, so h2/rtl.patch holds only the top module and the revision bit.
+
+The grade's GATE.S.1 markers
+----------------------------
+
+Release 1.3 left the grade's 781 GATE.S.1 markers untraced, 709 of them in one 5 um square at the south-east corner. Run r23's sample of ``tsu_1600`` has the same 781 (``tsu_1600_meco`` too, ``tsu`` 44, ``tsu_h2`` none). By their centres, 712 lie in x 245 to 250 um, y 10 to 15 um, and 748 lie within 0.3 um of the ends of a run of empty row sites, in its row or a row beside it.
+
+The empty runs come from the spare stage. flow/spares.tcl closes to placement every row span narrower than a cluster, so that no standard cell is left where a cluster can't reach it, and on the grade these spans include the 3.7 um after the last tap at the east end of every second row (x 244.134 to 247.860 um, 242 rows) and the gaps between the halves of each hot table. Fill does not enter a placement blockage, so those sites stay empty: ``checks/gate_trace.py`` counts 33,058 empty sites in 1,711 runs under 265 blockages on the grade's final DEF. In the corner the rows between the empty runs hold repair buffers back to back, BUFx2 and FILLERxp5 in turn up to the tap at 247.860 um, and the markers stand in columns of 27 nm steps inside those BUFx2 cells, one column a cell, beside the empty sites above and below. A stock block fills every row site from end to end, so its gates never stand beside an empty site: ``checks/gate_trace.py`` finds every site of ``tsu`` covered. The grade's layout therefore adds something that a stock block does not have.
+
+``tsu_h2`` keeps it out from the start: its spare stage found no span to close (0 blockages), every one of its 1,405,516 row sites is covered, and ``make h2-fill-check`` fails if one is not, with the grade's final DEF as its bad case (``make h2-fill-check-bad``). The grade's case stays open, since filling the sites or moving the blockages changes base layers, which its metal change must keep.
+
+CI
+--
+
+CI took 3,621 s on commit 360e2e0 because the sign-off command's function checks of ``tsu`` and ``tsu_eco2``, mutants included, ran one after the other in one branch. ``make test`` now runs seven branches side by side: the RTL checks split by their sources into four (the block's, release 1.1's, the grade's with its metal change's, and ``tsu_h2``'s), and the layouts of the released levels, of the grade with its metal change and of ``tsu_h2``, each with its checks. Every level's check stays in. CI passed on a clean clone of commit 0391676, which has all of the derivative's checks, in 929 s alone on this release's machine. The released levels' layout branch was the longest at about 9 minutes, the RTL branches ended between 3 and 5.5 minutes, and the checks that read every level took the last 6.5 minutes (the README gives each branch's time). This release's machine is faster than run r19's, so the figure does not say how much of the gain comes from the split and how much from the machine; CI was not run on the older layout of branches here.
+
+Known to be open
+----------------
+
+* ``die_area_um2`` of ``tsu_h2`` is still to join its locked limits as a goal, at 35,798.7 um2 (239.328 x 149.580 um). Release 1.4 waits only for that.
+* The grade's empty row sites and their GATE.S.1 markers stay in ``tsu_1600`` and ``tsu_1600_meco``, since filling them changes base layers. ``make h2-fill-check`` keeps them out of ``tsu_h2``.
+* The sign-off's mutant check of ``tsu_h2`` counts two survivors. ``make h2-drop-sim-mutant`` kills the window-drop adder's. The other, ``w1_fill`` stuck at 1 in the load of ``w1_cold``, was judged equivalent at the ports from the RTL alone, with no tool's proof.
+* The spare clusters of ``tsu_h2`` take 3.18% of its instances, above the grade's 2.16%, because the channels need clusters for the 20 um reach whatever the cell count.
+* The DRC deck samples 72 of the derivative's 360 windows, as it does a fifth of the other levels.
+* Release 1.3's open items still stand, but for the untraced GATE.S.1 markers and CI's time, which this release settles: the metal change touches all masks from M1 to M7, a sequential change needs base layers, the sign-off's mutant check of ``tsu_1600`` counts the AHB settle-counter survivor, and release 1.2's items (the DRC sample, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and power and drop resting on the SRAMs' typical-only views).
+
 Release 1.3
 ===========
 

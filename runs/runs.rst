@@ -223,3 +223,12 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 239.3 x 149.6, 49.1%
      - r23_six_level_signoff.rst
+   * - r24
+     - ``signoff run signoff/tsu_h2.toml --release`` in r23's clone: SIGNOFF PASS, 29 passed, ``record`` 20 of 20 (sign-off figures)
+     - +81.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 49.1%
+     - r24_h2_release_check.rst
