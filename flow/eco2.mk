@@ -3,13 +3,14 @@
 
 TSU_ECO2_BUILD ?= build/tsu_eco2
 ECO2_SRC = $(TSU_ECO2_BUILD)/src
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+AHB_FIX_PATCHES = $(sort $(wildcard ahb_fix/*.patch))
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch)) $(AHB_FIX_PATCHES)
 ECO2_ORIGINALS = $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
 
 .PHONY: eco2-sources eco2-synth
 
-# The patched copy: RTL, bench, model and tests with eco/*.patch applied, and file
-# lists that name the copy.
+# The patched copy: RTL, bench, model and tests with eco/*.patch and the AHB
+# slave's fix in ahb_fix/ applied, and file lists that name the copy.
 $(TSU_ECO2_BUILD)/sums/sources: flow-sums-always
 	$(call content_sum,$(ECO2_PATCHES) $(ECO2_ORIGINALS),patch -p1)
 
@@ -45,12 +46,17 @@ ECO2_LIBS = $(foreach vt,LVT RVT SLVT,$(ECO2_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_n
 	$(ECO2_LIB_DIR)/fakeram_256x64.lib $(ECO2_LIB_DIR)/fakeram7_128x64.lib
 
 $(TSU_ECO2_BUILD)/sums/patch: $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v flow-sums-always
-	$(call content_sum,$(TSU_BUILD)/synth/$(TSU_TOP).v $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v flow/eco2_patch.py,$(ECO2_LIBS))
+	$(call content_sum,$(TSU_BUILD)/synth/$(TSU_TOP).v $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v flow/eco2_patch.py,$(ECO2_LIBS) $(ECO2_NAMED_REGISTERS))
+
+# The AHB slave's fix changes the read data of STATUS bits 1 and 2 only
+# when a STATUS read follows a STATUS write, which random rounds miss.
+ECO2_NAMED_REGISTERS := u_control.u_ahb_slave.ahb_hrdata[1]$$_DFF_P_ u_control.u_ahb_slave.ahb_hrdata[2]$$_DFF_P_
 
 $(TSU_ECO2_BUILD)/patch/patch.tcl: $(TSU_ECO2_BUILD)/sums/patch
 	@mkdir -p $(@D)
 	python3 flow/eco2_patch.py --before $(TSU_BUILD)/synth/$(TSU_TOP).v --after $(TSU_ECO2_BUILD)/synth/$(TSU_TOP).v \
-		$(addprefix --lib ,$(ECO2_LIBS)) --tcl $@ --report $(@D)/patch_report.txt
+		$(addprefix --lib ,$(ECO2_LIBS)) $(foreach name,$(ECO2_NAMED_REGISTERS),--register '$(name)') \
+		--tcl $@ --report $(@D)/patch_report.txt
 
 eco2-patch: $(TSU_ECO2_BUILD)/patch/patch.tcl
 

@@ -305,6 +305,8 @@ def main():
     parser.add_argument("--before", required=True, help="synthesis netlist of the released RTL")
     parser.add_argument("--after", required=True, help="synthesis netlist of the patched RTL")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--register", action="append", default=[],
+                        help="a register whose data changes only under a condition that random rounds do not reach")
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--width", type=int, default=1 << 16)
     parser.add_argument("--tcl", required=True, type=pathlib.Path, help="patch for the ECO stage")
@@ -342,6 +344,18 @@ def main():
                 continue
             if value_before(points_before[identity]) != value_after(points_after[identity]):
                 changed.add(identity)
+    # A STATUS read behind a STATUS write needs some thirty port and register
+    # bits at once, which random rounds never reach, so such registers are
+    # named. The equivalence check of the finished netlist finds any that
+    # is missing.
+    named = []
+    for name in args.register:
+        identity = ("register", name, "D")
+        if identity not in points_before or identity not in points_after:
+            sys.exit(f"eco2_patch: the named register {name} is not in both netlists")
+        if identity not in changed:
+            named.append(name)
+            changed.add(identity)
     not_data = sorted(identity for identity in changed if identity[0] != "register" or identity[2] != "D")
     if not_data:
         sys.exit(f"eco2_patch: a change reaches more than register data, such as {not_data[0]}")
@@ -397,9 +411,9 @@ def main():
     masters = collections.Counter(after.instances[name][0] for name in logic)
     with args.report.open("w") as report:
         report.write(f"endpoints compared: {len(shared)} over {args.rounds} rounds of {args.width} random patterns\n")
-        report.write(f"registers with new data: {len(changed_registers)}\n")
+        report.write(f"registers with new data: {len(changed_registers)}, {len(named)} of them named only\n")
         for name in changed_registers:
-            report.write(f"  changed {name}\n")
+            report.write(f"  {'named' if name in named else 'changed'} {name}\n")
         report.write(f"new registers: {len(added_registers)}\n")
         for name in added_registers:
             report.write(f"  added {name}\n")

@@ -13,13 +13,16 @@ GRADE_PERIOD := 625
 .PHONY: grade-sources grade-constraints grade-synth grade-floorplan grade-place grade-cts grade-global-route \
 	grade-route grade-eco grade grade-spares
 
-# release 1.1's patched copy, with the grade's own patches on top
+# Release 1.1's patched copy, with the grade's own patches on top. The
+# grade's base layers predate the AHB slave's fix, so the copy takes that fix
+# out again, and the metal change puts it back.
 $(TSU_1600_BUILD)/sums/sources: $(ECO2_SRC)/rtl/files.f flow-sums-always
-	$(call content_sum,$(GRADE_PATCHES) $(TSU_ECO2_BUILD)/sums/sources,patch -p1)
+	$(call content_sum,$(GRADE_PATCHES) $(TSU_ECO2_BUILD)/sums/sources,patch -p1 -R)
 
 $(GRADE_SRC)/rtl/files.f: $(TSU_1600_BUILD)/sums/sources
 	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(GRADE_SRC)/
+	@for file in $(AHB_FIX_PATCHES); do patch -s -R -p1 -d $(GRADE_SRC) < $$file || exit 1; done
 	@for file in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$file || exit 1; done
 	@sed -i 's@$(ECO2_SRC)/@$(GRADE_SRC)/@' $(GRADE_SRC)/rtl/files.f $(GRADE_SRC)/tb/bench.f
 	@echo "grade: $(words $(GRADE_PATCHES)) patches on release 1.1's sources in $(GRADE_SRC)"

@@ -3,11 +3,11 @@
 
 TSU_MECO_BUILD ?= build/tsu_1600_meco
 MECO_SRC = $(TSU_MECO_BUILD)/src
-MECO_PATCHES = $(sort $(wildcard meco/*.patch))
+MECO_PATCHES = $(sort $(wildcard meco/*.patch)) $(AHB_FIX_PATCHES)
 
 .PHONY: meco-sources
 
-# the grade's sources with the change's patches on top
+# the grade's sources with the change's patches and the AHB slave's fix on top
 $(TSU_MECO_BUILD)/sums/sources: $(GRADE_SRC)/rtl/files.f flow-sums-always
 	$(call content_sum,$(MECO_PATCHES) $(TSU_1600_BUILD)/sums/sources,patch -p1)
 
