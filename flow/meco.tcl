@@ -1,6 +1,6 @@
 # Metal-only change on the grade's routed database: the error bit of a
-# lookup to a table that is not live, and metal revision 1, with spare
-# cells only
+# lookup to a table that is not live, the AHB slave's fix and metal
+# revision 1, with spare cells only
 
 source $::env(FLOW_DIR)/eco_settings.tcl
 source flow/grade/settings.tcl
@@ -153,6 +153,155 @@ foreach candidate [lsort -integer -index 0 $candidates] {
 }
 if {[dict size $done] != 10} {
     error "meco: [dict size $done] of the ten error registers found a cluster"
+}
+
+# AHB slave fix
+# The cells of one cluster, nearest to a point first, that are still free.
+proc nearest_cluster {point needed skip} {
+    global block used_clusters
+    lassign $point x y
+    set best {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_c\d+)_INVx2_1$} [$inst getName] -> cluster]} continue
+        if {$cluster in $skip} continue
+        if {[lsearch -exact $needed OR2x2_1] >= 0 && $cluster in $used_clusters} continue
+        lassign [centre $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $cluster $distance]
+        }
+    }
+    if {$best eq {}} {
+        error "meco: no cluster has $needed free"
+    }
+    return $best
+}
+
+proc midpoint {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    list [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]
+}
+
+# An input port that feeds one buffer is read behind it, so that the port
+# keeps its single load.
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "meco: no port $name"
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        return [pin_net [lindex $loads 0] Y]
+    }
+    return $net
+}
+
+proc rewire_data {flop net} {
+    [$flop findITerm D] disconnect
+    connect $flop D $net
+}
+
+set slave u_control.u_ahb_slave
+set dbu [$block getDbUnitsPerMicron]
+
+# STATUS read data: a STATUS write whose data phase ends at the read's
+# address phase clears bits 1 and 2 in the read too. The sticky registers'
+# D nets already hold the clears, with a set winning:
+#   bit 1: D = old D AND (NOT seen OR D of clk_reset_seen)
+#   bit 2: D = old D AND (NOT cut OR D of commit_cut OR haddr[2])
+# where haddr[2] keeps a CONFIG read, whose bit 2 is high, as it was.
+set read1 [find_instance "$slave.ahb_hrdata\[1\]\$_DFF_P_"]
+set read2 [find_instance "$slave.ahb_hrdata\[2\]\$_DFF_P_"]
+set seen [find_instance "$slave.clk_reset_seen\$_DFFE_PP_"]
+set cut [find_instance "$slave.commit_cut\$_DFF_P_"]
+lassign [nearest_cluster [midpoint $read1 $read2] {INVx2_1 INVx2_2 NOR2x1_1 NOR2x1_2 OR2x2_1 AOI22x1_1} {}] \
+    read_cluster read_distance
+lappend used_clusters $read_cluster
+
+set old_read1 [pin_net $read1 D]
+set old_read2 [pin_net $read2 D]
+set not_seen [pin_net $seen QN]
+set seen_next [pin_net $seen D]
+set not_cut [pin_net $cut QN]
+set cut_next [pin_net $cut D]
+set address2 [port_net "ahb_haddr\[2\]"]
+foreach cell {INVx2_1 INVx2_2 NOR2x1_1 NOR2x1_2 OR2x2_1 AOI22x1_1} {
+    set spare($cell) [find_instance ${read_cluster}_$cell]
+    take_spare $spare($cell)
+}
+
+set not_old_read1 [odb::dbNet_create $block meco_status1_not_old]
+set cleared1 [odb::dbNet_create $block meco_status1_cleared]
+set new_read1 [odb::dbNet_create $block meco_status1_d]
+connect $spare(INVx2_1) A $old_read1
+connect $spare(INVx2_1) Y $not_old_read1
+connect $spare(NOR2x1_1) A $not_seen
+connect $spare(NOR2x1_1) B $seen_next
+connect $spare(NOR2x1_1) Y $cleared1
+connect $spare(NOR2x1_2) A $not_old_read1
+connect $spare(NOR2x1_2) B $cleared1
+connect $spare(NOR2x1_2) Y $new_read1
+rewire_data $read1 $new_read1
+
+set kept2 [odb::dbNet_create $block meco_status2_kept]
+set not_new_read2 [odb::dbNet_create $block meco_status2_not_d]
+set new_read2 [odb::dbNet_create $block meco_status2_d]
+connect $spare(OR2x2_1) A $not_cut
+connect $spare(OR2x2_1) B $cut_next
+connect $spare(OR2x2_1) Y $kept2
+connect $spare(AOI22x1_1) A1 $old_read2
+connect $spare(AOI22x1_1) A2 $kept2
+connect $spare(AOI22x1_1) B1 $old_read2
+connect $spare(AOI22x1_1) B2 $address2
+connect $spare(AOI22x1_1) Y $not_new_read2
+connect $spare(INVx2_2) A $not_new_read2
+connect $spare(INVx2_2) Y $new_read2
+rewire_data $read2 $new_read2
+puts $changes [format "STATUS read bits 1 and 2: %s, %.1f um from the read data registers" \
+    $read_cluster [expr {$read_distance / double($dbu)}]]
+
+# Crossing request: the clk side's first stage takes request AND hresetn
+# AND NOT hclk_reset, as NOR2(NAND2(request, hresetn), hclk_reset), so that
+# a request raised before the synchronized reset acts never crosses.
+# hclk_reset is the QN of the hresetn synchronizer's last stage.
+set first_stage [find_instance "u_control.u_cdc_target.u_request_sync.first_stage\$_DFF_P_"]
+set reset_sync [find_instance "u_control.u_reset_control.u_hresetn_sync.sync_out\$_DFF_P_"]
+lassign [nearest_cluster [centre $first_stage] {NAND2x1_1 NOR2x1_1} [list $read_cluster]] \
+    request_cluster request_distance
+set request [pin_net $first_stage D]
+set reset_port [port_net hresetn]
+set hclk_reset [pin_net $reset_sync QN]
+set nand [find_instance ${request_cluster}_NAND2x1_1]
+set nor [find_instance ${request_cluster}_NOR2x1_1]
+take_spare $nand
+take_spare $nor
+set blocked [odb::dbNet_create $block meco_request_blocked]
+set crossing [odb::dbNet_create $block meco_request_crossing]
+connect $nand A $request
+connect $nand B $reset_port
+connect $nand Y $blocked
+connect $nor A $blocked
+connect $nor B $hclk_reset
+connect $nor Y $crossing
+rewire_data $first_stage $crossing
+puts $changes [format "crossing request: %s and %s, %.1f um from the first synchronizer stage" \
+    [$nand getName] [$nor getName] [expr {$request_distance / double($dbu)}]]
+
+set fix_cells [list $nand $nor]
+foreach cell [array names spare] {
+    lappend fix_cells $spare($cell)
+}
+foreach inst $fix_cells {
+    $inst setDoNotTouch 1
+    puts $changed_cells "[$inst getName] changed"
 }
 
 # metal revision 1: bit 0's readers move from its TIELO to the TIEHI beside it
