@@ -29,3 +29,20 @@ rcx = "$kit/rcx_patterns.rules"
 name = "FF"
 lib = ["$kit/lib/asap7sc7p5t_*_FF_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
+
+# The AHB slave's fix: the request that the clk side sees drops with
+# hresetn and with the synchronized hclk reset, so that a request raised
+# before the reset acts never crosses
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_control.u_cdc_target.u_request_sync.first_stage"]
+modes = ["func"]
+reason = "the raw hclk-domain reset gates the register crossing's request into its two-flop synchronizer, and is held low for at least two hclk cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_reset_control.u_hresetn_sync.sync_out"]
+to = ["u_control.u_cdc_target.u_request_sync.first_stage"]
+modes = ["func"]
+reason = "the synchronized hclk-domain reset keeps the request gated from the second hclk edge after hresetn falls until the request register is clear, and enters the same two-flop synchronizer"
