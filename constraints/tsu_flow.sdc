@@ -95,8 +95,10 @@ set_max_delay 690 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n and hresetn are asynchronous at the port and only feed the first
-# stage of their domain's synchronizer. They start at their domain's edge.
+# rst_n and hresetn are asynchronous at the port and feed the first stage of
+# their domain's synchronizer. Where the AHB slave's fix is in, hresetn also
+# gates the register crossing's request into the clk side's synchronizer.
+# They start at their domain's edge.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
 # each reset is bounded like a crossing
