@@ -26,6 +26,7 @@ include tools/meco_equivalence.mk
 include tools/h2.mk
 include tools/h2_sim.mk
 include tools/h2_equivalence.mk
+include tools/ahb_fix_sim.mk
 DRC_COUNT_LEVELS := tsu tsu_eco tsu_eco2 tsu_1600 tsu_1600_meco tsu_h2
 include flow/drc.mk
 include flow/pictures.mk
@@ -60,15 +61,15 @@ test-function:
 
 test-function-eco2:
 	$(MAKE) -j1 eco2-model-selftest eco2-function eco2-bench-base eco2-bench-bad eco2-counter-sim \
-		eco2-counter-sim-bad eco2-flags-sim eco2-flags-sim-bad
+		eco2-counter-sim-bad eco2-flags-sim eco2-flags-sim-bad ahb-fix-bench-bad
 
 test-function-grade:
 	$(MAKE) -j1 grade-function grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant commit-answer-sim \
-		commit-answer-sim-bad meco-model-selftest meco-function meco-bench-base meco-bench-bad
+		commit-answer-sim-bad meco-model-selftest meco-function meco-bench-base meco-bench-bad meco-ahb-fix-bench-bad
 
 test-function-h2:
 	$(MAKE) -j1 h2-model-selftest h2-model-selftest-bad h2-function h2-bench-bad h2-bench-target-bad h2-reset-sim \
-		h2-reset-sim-bad h2-drop-sim h2-drop-sim-mutant
+		h2-reset-sim-bad h2-drop-sim h2-drop-sim-mutant h2-ahb-fix-bench-bad
 
 test-layout:
 	$(MAKE) -j1 checks-bad route-gate-bad flow-check flow-check-bad early finish route-gate equivalence equivalence-bad scan-sim scan-sim-bad \
@@ -156,15 +157,16 @@ signoff: finish eco eco2 grade meco h2 h2-vectors
 	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) --no-print-directory $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	-$(MAKE) checks scan-sim reset-sim; echo $$? > $(SIGNOFF_OUT)/checks.status
 	-$(MAKE) eco-signoff-checks eco-scan-sim eco-equivalence; echo $$? > $(SIGNOFF_OUT)/eco_checks.status
-	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check; echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
+	-$(MAKE) eco2-signoff-checks eco2-scan-sim eco2-equivalence eco2-frozen-check ahb-fix-bench-bad; \
+		echo $$? > $(SIGNOFF_OUT)/eco2_checks.status
 	-$(MAKE) grade-signoff-checks grade-scan-sim grade-equivalence grade-ahb-sim grade-ahb-sim-bad grade-ahb-sim-mutant \
 		commit-answer-sim commit-answer-sim-bad grade-spare-check grade-spare-check-bad grade-error-slack grade-error-slack-bad; \
 		echo $$? > $(SIGNOFF_OUT)/grade_checks.status
 	-$(MAKE) meco-signoff-checks meco-scan-sim meco-equivalence meco-spare-check meco-figures meco-bench-base \
-		meco-bench-bad meco-model-selftest meco-error-slack; \
+		meco-bench-bad meco-model-selftest meco-error-slack meco-ahb-fix-bench-bad; \
 		echo $$? > $(SIGNOFF_OUT)/meco_checks.status
 	-$(MAKE) h2-signoff-checks h2-scan-sim h2-equivalence h2-reset-sim h2-spare-check h2-spare-check-bad \
-		h2-fill-check h2-model-selftest h2-drop-sim h2-drop-sim-mutant; \
+		h2-fill-check h2-model-selftest h2-drop-sim h2-drop-sim-mutant h2-ahb-fix-bench-bad; \
 		echo $$? > $(SIGNOFF_OUT)/h2_checks.status
 	-$(MAKE) register-proof drc-count drop-sim drop-sim-netlist; echo $$? > $(SIGNOFF_OUT)/levels_checks.status
 	@status=0; for part in $(SIGNOFF_PARTS); do \

@@ -142,6 +142,16 @@ Later findings
      - minor
      - The interface states the pipes' rule: lower the ready for a cycle before raising it again.
      - Handshake model (case H5); run ``test=model_cases``.
+   * - M3
+     - ``hresetn`` falls 1 ps to 1 ns into the first data cycle of a write to STAGE_DATA0, and the master in reset drives other data. The slave raises the crossing request at the next ``hclk`` edge with that data, and the synchronized reset clears it two edges after ``hresetn`` fell, late enough for the ``clk`` side to take it. STAGE_DATA0 then holds data that nobody wrote, and a cut write of 0x41 to CONTROL leaves 0x121. A queued write whose request rises in those two edges does the same.
+     - serious
+     - The request that the ``clk`` side sees is the request register AND ``hresetn`` AND NOT the synchronized reset (ahb_fix/rtl.patch). The wait states do not change. The two reset crossings are listed in each fixed level's sign-off, and the reset ports' ``set_max_delay`` bounds the path.
+     - Run ``test=hclk_reset_write`` of ``tsu_eco2``, ``tsu_1600_meco`` and ``tsu_h2`` (first data cycle on STAGE_DATA0 and CONTROL, and the queued write); ``make ahb-fix-bench-bad`` and ``make meco-ahb-fix-bench-bad``, where the same runs fail on the RTL without the fix; the sign-off's ``crossings`` check.
+   * - M4
+     - After a ``clk`` reset STATUS reads 0x2. A zero-wait STATUS write of 0x2 is followed back to back by a STATUS read, and the read returns 0x2 although the write ended first. The slave forms the read data in the read's address phase, and the write's clear lands at the edge that ends it. Bit 2 behaves the same way.
+     - minor
+     - A STATUS read takes bits 1 and 2 after the clears of a write whose data phase ends with the read's address phase, and a set at that edge still wins (ahb_fix/rtl.patch).
+     - Run ``test=status_clear_read`` of the three fixed levels (bits 1 and 2); the same bad-case targets as M3.
 
 Reading of the signed-off design
 ================================

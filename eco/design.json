@@ -64,8 +64,8 @@
       "+test=protocol +seed=4",
       "+test=clk_reset +seed=5",
       "+test=cut_commit",
-      "+test=hclk_reset +seed=1",
-      "+test=hclk_reset +seed=2",
+      "+test=hclk_reset,hclk_reset_write,status_clear_read +seed=1",
+      "+test=hclk_reset,hclk_reset_write,status_clear_read +seed=2",
       "+test=model_cases,uncorrectable_tables",
       "+test=saturation"
     ]
