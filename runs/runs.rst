@@ -232,3 +232,21 @@ One line per flow run that decided something, newest last. Setup slacks are at S
      - 0
      - 239.3 x 149.6, 49.1%
      - r24_h2_release_check.rst
+   * - r25
+     - the AHB slave fix: ``tsu_eco2``'s ECO and ``tsu_1600_meco``'s metal change made again with it, ``tsu_h2`` laid out again, and their sign-off in the project's folder: every check but ``record`` (sign-off figures of ``tsu_h2``; ``tsu_eco2`` +47.0 and +8.3, ``tsu_1600_meco`` +31.9 and +9.4)
+     - +61.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 49.1%
+     - r25_ahb_slave_fix.rst
+   * - r26
+     - six-level ``make signoff --record`` from a clean clone of 305a75a: SIGNOFF PASS on each, every own check passing, the rows of the three fixed levels written again and the others unchanged (sign-off figures of ``tsu_h2``)
+     - +61.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 239.3 x 149.6, 49.1%
+     - r26_six_level_signoff.rst

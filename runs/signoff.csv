@@ -43,16 +43,16 @@ tsu_1600_meco,bench_pipe_results_per_kcycle,4500
 tsu_1600_meco,cell_area_um2,6511.3
 tsu_1600_meco,core_area_um2,37365.3
 tsu_1600_meco,die_area_um2,39102.5
-tsu_1600_meco,excepted_endpoints,316
+tsu_1600_meco,excepted_endpoints,320
 tsu_1600_meco,exceptions,14
 tsu_1600_meco,hold_slack_ns,0.009373
 tsu_1600_meco,max_delays_ns,0.625
 tsu_1600_meco,period_ns,0.625
 tsu_1600_meco,power_mw,246.676
 tsu_1600_meco,setup_slack_ns,0.031879
-tsu_1600_meco,synth_cells,28549
+tsu_1600_meco,synth_cells,28571
 tsu_1600_meco,timed_endpoints,47312
-tsu_1600_meco,wire_length_um,510202
+tsu_1600_meco,wire_length_um,510391
 tsu_eco,bench_cycles,18272
 tsu_eco,bench_latency_cold_local_cycles,7
 tsu_eco,bench_latency_cold_remote_cycles,7
@@ -76,34 +76,34 @@ tsu_eco2,bench_latency_cold_local_cycles,7
 tsu_eco2,bench_latency_cold_remote_cycles,7
 tsu_eco2,bench_latency_hot_cycles,7
 tsu_eco2,bench_pipe_results_per_kcycle,4500
-tsu_eco2,cell_area_um2,6407.55
+tsu_eco2,cell_area_um2,6408.58
 tsu_eco2,core_area_um2,37365.3
 tsu_eco2,die_area_um2,39102.5
-tsu_eco2,excepted_endpoints,316
+tsu_eco2,excepted_endpoints,320
 tsu_eco2,exceptions,14
-tsu_eco2,hold_slack_ns,0.007364
+tsu_eco2,hold_slack_ns,0.008303
 tsu_eco2,max_delays_ns,0.69
 tsu_eco2,period_ns,0.69
 tsu_eco2,power_mw,223.274
-tsu_eco2,setup_slack_ns,0.045101
-tsu_eco2,synth_cells,28429
+tsu_eco2,setup_slack_ns,0.047014
+tsu_eco2,synth_cells,28631
 tsu_eco2,timed_endpoints,47298
-tsu_eco2,wire_length_um,506619
+tsu_eco2,wire_length_um,506715
 tsu_h2,bench_cycles,13788
 tsu_h2,bench_latency_cold_local_cycles,7
 tsu_h2,bench_latency_cold_remote_cycles,7
 tsu_h2,bench_latency_hot_cycles,7
 tsu_h2,bench_pipe_results_per_kcycle,2500
-tsu_h2,cell_area_um2,4658.54
+tsu_h2,cell_area_um2,4639.36
 tsu_h2,core_area_um2,34137.3
 tsu_h2,die_area_um2,35798.7
-tsu_h2,excepted_endpoints,316
+tsu_h2,excepted_endpoints,320
 tsu_h2,exceptions,14
-tsu_h2,hold_slack_ns,0.009265
+tsu_h2,hold_slack_ns,0.00947
 tsu_h2,max_delays_ns,0.69
 tsu_h2,period_ns,0.69
-tsu_h2,power_mw,154.919
-tsu_h2,setup_slack_ns,0.081647
-tsu_h2,synth_cells,20350
+tsu_h2,power_mw,154.745
+tsu_h2,setup_slack_ns,0.061686
+tsu_h2,synth_cells,20386
 tsu_h2,timed_endpoints,33806
-tsu_h2,wire_length_um,333905
+tsu_h2,wire_length_um,327336
