@@ -134,7 +134,7 @@ Clocks and resets
 
 The mean arrivals are the ECO's sign-off figures ``clock_arrival_*`` (runs r06 and r07), 1 to 4 ps later than the frozen design's, since the clock wires carry the added capacitance. The port registers sit within 22.4 ps of the ``clk`` mean (``port_skew_ns``). Pin capacitances are read from the models.
 
-Each reset (``rst_n``, ``hresetn``) is asynchronous at its port and passes a two-flop synchronizer. The block's constraints bound each reset to one ``clk`` period without clock latency, of which the block uses 48.7 ps for ``rst_n`` and 59.3 ps for ``hresetn`` at SS (flat timing in ``make views``). The chip must bring each reset to its port within the rest of that period. Reset widths and the first accepted cycle after each reset are given in "Table sharing unit: ports and registers".
+Each reset (``rst_n``, ``hresetn``) is asynchronous at its port and passes a two-flop synchronizer. With the AHB slave fix (``tsu_eco2``, ``tsu_1600_meco`` and ``tsu_h2``) ``hresetn`` also gates the register crossing's request into the ``clk`` side's synchronizer. The block's constraints bound each reset to one ``clk`` period without clock latency, on both paths, of which the block uses 48.7 ps for ``rst_n`` and 59.3 ps for ``hresetn`` at SS (flat timing in ``make views``). The chip must bring each reset to its port within the rest of that period. Reset widths and the first accepted cycle after each reset are given in "Table sharing unit: ports and registers".
 
 Port budgets
 ============
@@ -287,11 +287,11 @@ When accesses follow each other, the next request waits until the acknowledge of
 
    wait states, back to back, at most = 5 + floor((5 T + d) / Th) + floor((3 T + d) / Th)
 
-In the routed block d is 294.1 ps at SS (151.7 ps for the request and 142.4 ps for the acknowledge, clock to output, wire and setup, from ``make views``; 290.4 ps in the frozen design). The latencies of the two clock trees nearly cancel between the two paths, so d needs no clock arrival. At 690 ps and 2 ns an access alone takes 4 + floor(3,744 / 2,000) = 5 wait states (the fewest, with 4 T in place of 5 T, is also 5), and back to back at most 5 + 1 + 1 = 7, of the 8 that the specification allows. The testbench sees the same: 5 one at a time and 6 or 7 back to back ("Verification", section "Runs").
+In the routed block d is 294.1 ps at SS (151.7 ps for the request and 142.4 ps for the acknowledge, clock to output, wire and setup, from ``make views``; 290.4 ps in the frozen design, and 359.0 ps in ``tsu_eco2``, whose request passes the AHB slave fix's gate, 216.5 ps). The latencies of the two clock trees nearly cancel between the two paths, so d needs no clock arrival. At 690 ps and 2 ns an access alone takes 4 + floor(3,744 / 2,000) = 5 wait states (the fewest, with 4 T in place of 5 T, is also 5), and back to back at most 5 + 1 + 1 = 7, of the 8 that the specification allows. The testbench sees the same: 5 one at a time and 6 or 7 back to back ("Verification", section "Runs").
 
-With ``clk`` at 625 ps, in the 1.6 GHz grade ``tsu_1600``, an access alone takes 4 + floor(3,419 / 2,000) = 5 wait states (the fewest is also 5), and back to back at most 5 + 1 + floor(2,169 / 2,000) = 7. The fewest back to back, with 4 T and 2 T in place of 5 T and 3 T, is 5 + 1 + 0 = 6. These counts hold for any d under 750 ps, so they do not depend on the d of the 1.45 GHz layout. ``make grade-ahb-sim`` checks them on the grade's RTL (grade/tests/ahb_wait_625_tb.sv) with ``clk`` at exactly 625 ps, in half periods of 312 and 313 ps, and ``hclk`` moved across 60 ``clk`` phases about 10 ps apart. It saw 5 wait states in all 288 accesses alone and 6 in all 336 back-to-back accesses. The simulation has no wire delay (d = 0), and the seventh wait state needs d of 125 ps or more, so it does not occur there. An access presented in the first cycle after ``hresetn`` rises took 13 in all 12 cases, because its request waits for the reset synchronizer and seven cycles of low acknowledge, nine edges in place of one.
+With ``clk`` at 625 ps, in the 1.6 GHz grade ``tsu_1600``, an access alone takes 4 + floor(3,419 / 2,000) = 5 wait states (the fewest is also 5), and back to back at most 5 + 1 + floor(2,169 / 2,000) = 7. The fewest back to back, with 4 T and 2 T in place of 5 T and 3 T, is 5 + 1 + 0 = 6. These counts hold for any d under 750 ps, so they do not depend on the d of the 1.45 GHz layout. ``make grade-ahb-sim`` checks them on the grade's RTL (grade/tests/ahb_wait_625_tb.sv) with ``clk`` at exactly 625 ps, in half periods of 312 and 313 ps, and ``hclk`` moved across 60 ``clk`` phases about 10 ps apart. It saw 5 wait states in all 288 accesses alone and 6 in all 336 back-to-back accesses. The simulation has no wire delay (d = 0), and the seventh wait state needs d of 125 ps or more, so it does not occur there. An access presented in the first cycle after ``hresetn`` rises took 13 in all 12 cases, the bound derived below.
 
-A slower ``clk`` lengthens the wait. With ``hclk`` at 2 ns, the bound of 8 holds while 5 T + d stays under 6 ns and 3 T + d under 4 ns, which is up to T = 1.14 ns (876 MHz). Some examples, with the SS value of d:
+A slower ``clk`` lengthens the wait, and above 4.2 ns it also limits when ``hresetn`` may be asserted (below). With ``hclk`` at 2 ns, the bound of 8 holds while 5 T + d stays under 6 ns and 3 T + d under 4 ns, which is up to T = 1.14 ns (876 MHz). Some examples, with the SS value of d:
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +312,21 @@ A slower ``clk`` lengthens the wait. With ``hclk`` at 2 ns, the bound of 8 holds
    * - 1.25 ns (800 MHz)
      - 7
      - 10
-   * - 10 ns (100 MHz, as in test)
+   * - 10 ns (100 MHz, as in test), only if ``hresetn`` is never asserted while an access to a ``clk``-domain register is in flight
      - 29
      - 45
 
 Two cases take longer by design, as "Table sharing unit: ports and registers" states: the first access after an ``hclk`` reset, and an access within four ``clk`` cycles of a commit handshake.
+
+After an ``hclk`` reset the slave raises no request until the synchronized acknowledge has been low for seven ``hclk`` cycles, counted from the first cycle after the synchronized reset ends. An access whose address phase ends at the first ``hclk`` edge after ``hresetn`` rises is recorded while the slave is still in reset, so its request rises eight edges later than that of an access alone, one for the reset synchronizer and seven for the count:
+
+   wait states, first access after an ``hclk`` reset, at most = 12 + floor((5 T + d) / Th)
+
+That is 13 at 690 and 625 ps. The count is there for an acknowledge left over from a request that the reset cut. The ``clk`` side sees the cut request fall within d' of ``hresetn`` falling, where d' is the delay from the ``hresetn`` port to the request's synchronizer (at most 690 ps by the constraints) plus that of the acknowledge, and it raises the left-over acknowledge at most 4 T after its synchronizer last took the request high. That acknowledge therefore reaches the ``hclk`` side less than 4 T + d' after ``hresetn`` falls. ``hresetn`` is low for at least two ``hclk`` periods and its synchronizer takes two edges at each end, so the count starts more than three periods after ``hresetn`` falls. At 690 and 625 ps 4 T + d' is under two ``hclk`` periods, so the left-over acknowledge is taken no later than the first cycle of the count. It then adds at most one cycle, and only when the reset is so short that the first access's address phase cannot end before the count starts, so the bound of 13 holds also when the reset cut a crossing.
+
+With a slower ``clk`` the left-over acknowledge can come later and starts the seven cycles again. The guard holds while it reaches the ``hclk`` side at least one period before the count would end, which is more than ten periods after ``hresetn`` falls, that is while 4 T + d' stays under nine ``hclk`` periods: for ``clk`` up to 4.2 ns with ``hclk`` at 2 ns. With a slower ``clk`` the first access after the reset can end OKAY with the cut access's acknowledge, so a write can be lost or a read return the cut access's data.
+
+``tsu``, ``tsu_eco`` and ``tsu_1600`` have the slave without the fix, so their ``clk`` side sees a cut request fall only when the synchronized reset has cleared it, up to three ``hclk`` periods after ``hresetn`` falls. On them the guard holds while 4 T + d stays under seven ``hclk`` periods, which is for ``clk`` up to 3.4 ns, and the left-over acknowledge can start the seven cycles again, so the first access after a reset that cut a crossing takes at most 17 wait states at 690 and 625 ps.
 
 Kit-update ECO
 ==============
@@ -428,7 +438,7 @@ Timing model and crossing
 
 The Liberty models at SS, TT and FF are written from the grade's layout and constraints, one corner a session, and hold the same 1,398 pins. Against flat timing on 1,394 ports they agree within -0.84 ps for setup and -0.33 ps for hold at SS (``make views``). The chip must time the grade with its own models, because every arc differs from the 1.45 GHz block's. The models of release 1.3's second revision and of its metal change agree with flat timing within -0.84 ps for setup and -0.37 ps for hold at SS (``make views`` in CI on commit 06020a7), and each level must be timed with its own.
 
-The crossing delay d is 276.9 ps at SS (142.8 ps for the request, 134.1 ps for the acknowledge), against 302.2 ps in ``tsu_eco2``. With ``clk`` at 625 ps an access alone takes 4 + floor(3,401.9 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,151.9 / 2,000) = 7, as given in "Register crossing wait states". ``scan_en`` reaches its 10,968 SE pins at 335.5 ps at the latest at SS (slew 39.7 ps, 15 cells deep), and the port's load is 3.60 fF. These figures are release 1.2's layout and were not measured again on the second revision.
+The crossing delay d is 340.7 ps at SS in the second revision (199.2 ps for the request, 141.5 ps for the acknowledge) and 396.7 ps after the metal change, whose request passes the AHB slave fix's gate (255.1 ps), against 359.0 ps in ``tsu_eco2``. With ``clk`` at 625 ps an access alone takes 4 + floor(3,521.7 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,271.7 / 2,000) = 7, as given in "Register crossing wait states". ``scan_en`` reaches its 10,975 SE pins at 346.8 ps at the latest at SS (slew 56.8 ps) on both. These figures are those of ``make views`` on the current layouts.
 
 Scan chains
 -----------
@@ -471,7 +481,7 @@ No table is live after a ``clk``-domain reset, so every lookup from the first cy
 What firmware sees
 ------------------
 
-CONFIG reads 0x14 after the change, ``HOT_TABLES`` in bits 2:0 and metal revision 1 in bits 7:4. The base revision reads 0x4, as release 1.2 and every earlier design do. Firmware that needs to know whether a lookup's error can come from a table that is not live reads bits 7:4, and should compare only bits 2:0 where it checks the number of hot tables. The register map and every other register are unchanged.
+CONFIG reads 0x14 after the change, ``HOT_TABLES`` in bits 2:0 and metal revision 1 in bits 7:4. The base revision reads 0x4, as release 1.2 and every earlier design do. A lookup's error can also mean a table that is not live when CONFIG reads 0x14 (``tsu_1600_meco``) or 0x02 (``tsu_h2``), so firmware decides this from the whole of CONFIG. Where it checks the number of hot tables, it should compare only bits 2:0. The register map and every other register are unchanged.
 
 Later changes
 -------------
@@ -528,12 +538,12 @@ The east edge keeps ``tsu``'s bit order with two hot tables: pipe 0's half runs 
 Power and current
 -----------------
 
-The M9 supply straps keep ``tsu``'s pitch and offsets, 1.6 um wide and 21.6 um apart, from y = 2.151 to 147.429 um: ``VDD`` at x = 8.56 + 21.6 k to 10.16 + 21.6 k and ``VSS`` at x = 5.36 + 21.6 k to 6.96 + 21.6 k, k = 0 to 10. A chip whose M9 pitch serves ``tsu`` therefore serves ``tsu_h2`` at the same x offsets. With each of the 18 SRAMs counted at 4 mW, the block draws 154.9 mW in the testbench workload, about 221 mA on each rail at 0.7 V, against 319 mA for ``tsu``. Its own static drop with ideal supplies on its 22 M9 straps is 2.15% on ``VDD`` (15.0 mV) and 2.02% on ``VSS`` (14.2 mV), both at the staging SRAMs in the west band, which leaves the chip 0.35% (2.5 mV) on ``VDD`` and 0.48% (3.4 mV) on ``VSS`` down to the pins.
+The M9 supply straps keep ``tsu``'s pitch and offsets, 1.6 um wide and 21.6 um apart, from y = 2.151 to 147.429 um: ``VDD`` at x = 8.56 + 21.6 k to 10.16 + 21.6 k and ``VSS`` at x = 5.36 + 21.6 k to 6.96 + 21.6 k, k = 0 to 10. A chip whose M9 pitch serves ``tsu`` therefore serves ``tsu_h2`` at the same x offsets. With each of the 18 SRAMs counted at 4 mW, the block draws 154.7 mW in the testbench workload, about 221 mA on each rail at 0.7 V, against 319 mA for ``tsu``. Its own static drop with ideal supplies on its 22 M9 straps is 2.15% on ``VDD`` (15.0 mV) and 2.02% on ``VSS`` (14.2 mV), both at the staging SRAMs in the west band, which leaves the chip 0.35% (2.5 mV) on ``VDD`` and 0.48% (3.4 mV) on ``VSS`` down to the pins.
 
 Timing model and crossing
 -------------------------
 
-The chip must time ``tsu_h2`` with its own models. The crossing delay is 279.8 ps at SS (142.5 ps for the request, 137.3 ps for the acknowledge), so with ``clk`` at 690 ps an access alone takes 4 + floor(3,730 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,350 / 2,000) = 7, as for ``tsu`` ("Register crossing wait states"). ``scan_en`` reaches its 7,938 SE pins at 415.5 ps at the latest at SS (slew 124.2 ps).
+The chip must time ``tsu_h2`` with its own models. The crossing delay is 415.5 ps at SS (257.9 ps for the request, through the AHB slave fix's gate, and 157.6 ps for the acknowledge), so with ``clk`` at 690 ps an access alone takes 4 + floor(3,865 / 2,000) = 5 wait states and back to back at most 5 + 1 + floor(2,485 / 2,000) = 7, as for ``tsu`` ("Register crossing wait states"). ``scan_en`` reaches its 7,938 SE pins at 424.6 ps at the latest at SS (slew 80.0 ps).
 
 Scan chains
 -----------
@@ -551,11 +561,11 @@ The 16 chains keep ``tsu``'s ports and clocks and hold all 6,887 flops. They wer
    * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
      - 453 each
-     - no
+     - yes
    * - 2, 5, 8, 11, 14
      - ``clk``
      - 452 each
-     - yes
+     - no
    * - 15
      - ``hclk``
      - 97

@@ -188,7 +188,7 @@ Commit ports
 Normal commit
 -------------
 
-1. Software writes COMMIT. The TSU takes a snapshot of the pending control values (CONTROL), raises ``commit_valid`` with ``commit_slots`` = N = max(1, staged count), and holds both until the handshake.
+1. Software writes COMMIT. The TSU takes a snapshot of the pending control values (CONTROL), raises ``commit_valid`` with ``commit_slots`` = N = max(1, staged count), and holds both until the handshake. ``commit_valid`` rises one ``clk`` cycle after the ``clk`` side raises the COMMIT write's acknowledge, so with ``clk`` at 690 or 625 ps it is high before the write ends OKAY.
 2. A pipe raises its ready while ``commit_valid`` and ``lookup_ready`` are high and holds it until the handshake. From the first cycle in which its ready is high it presents no lookups, up to and including the cycle in which ``commit_done`` is high. After a handshake or a ``clk`` reset the pipe lowers its ready for at least one cycle with ``lookup_ready`` high before it raises it again, because a ready that was never seen low does not count (step 3).
 3. A ready is armed once the TSU has seen it low, in a cycle with ``lookup_ready`` high, since the last handshake or reset. The handshake is the first cycle G in which ``commit_valid`` is high and both readies are high and armed. ``commit_valid`` is low from cycle G+1. After the handshake the readies are ignored until they have been low again.
 4. The window is the N slots G to G+N-1. Staged entry k (0 to N-1, in push order) is written in slot G+k: it reaches the SRAMs at the edge at which a lookup presented in slot G+k would have read them. A hot entry writes the copies of both pipes at the same edge. A cold entry writes its one bank.
@@ -225,14 +225,14 @@ Where requests meet
 Effects of a reset on a commit
 ------------------------------
 
-A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is reported as a cut, even when it comes after the last write has landed. ``lookup_ready`` goes low, ``commit_valid`` and ``commit_done`` go low one cycle later, and entries 0 to k-1 of the window (those whose write reached the SRAMs before the reset) stay in the tables. Later entries are not written. Table contents are never cleared by a reset. The ``clk`` domain enters reset two or three cycles after ``rst_n`` falls, so when ``rst_n`` falls in slot G+k, entries up to about k+1 can still land, and a window can still open in those cycles. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
+A ``clk``-domain reset in any cycle of a running commit (step 8) ends it and is reported as a cut, even when it comes after the last write has landed. ``lookup_ready`` goes low, and ``commit_valid`` and ``commit_done`` go low one cycle later. With L the first cycle in which ``lookup_ready`` is low, entries 0 to L-G-2 stay in the tables (all of them when L-G-1 is N or more), and later entries are not written. Table contents are never cleared by a reset. The ``clk`` domain enters reset two or three cycles after ``rst_n`` falls. When ``rst_n`` falls in slot G+k, L is G+k+3, or G+k+4 if the synchronizer takes the fall one edge late, so entries up to k+1 or k+2 land, and a window can still open in those cycles. The staging buffer is emptied and the control values return to their reset values. STATUS reports the cut. Software must stage and commit the whole batch again. A pipe that holds its ready releases its slots when ``lookup_ready`` falls.
 
 AHB-Lite port
 =============
 
-The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. With ``clk`` at 690 ps, and at 625 ps in the 1.6 GHz grade ``tsu_1600``, an access alone takes 5 wait states and an access issued back to back 6 or 7 ("Table sharing unit: chip integration", section "Register crossing wait states"). The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
+The slave uses the AMBA AHB-Lite signals with the ``ahb_`` prefix, on ``hclk``. Only 32-bit transfers (``ahb_hsize`` = 2) to word addresses are supported. ``ahb_hburst`` and ``ahb_hprot`` are ignored, SEQ is treated as NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no wait states. An access to a ``clk``-domain register crosses with a request and acknowledge handshake, and ``ahb_hreadyout`` stays low until it returns, normally for 4 to 8 ``hclk`` cycles. With ``clk`` at 690 ps, and at 625 ps in the 1.6 GHz grade ``tsu_1600``, an access alone takes 5 wait states and an access issued back to back 6 or 7 ("Table sharing unit: chip integration", section "Register crossing wait states"). The first such access after an ``hclk`` reset waits until the acknowledge has been low for seven ``hclk`` cycles, so that an acknowledge left over from a request cut by the reset cannot end it. This holds for ``clk`` periods up to 4.2 ns with ``hclk`` at 2 ns. With a slower ``clk``, ``hresetn`` must not be asserted while an access to a ``clk``-domain register is in flight. Accesses to ``clk``-domain registers are also held for four ``clk`` cycles after a handshake, while the old control values leave the pipeline.
 
-An access ends with a two-cycle ERROR response, with no wait state before it, when:
+An access ends with a two-cycle ERROR response when:
 
 * the address is not in the register map, or ``ahb_hsize`` is not 2,
 * it targets a ``clk``-domain register while the ``hclk`` side sees the ``clk`` domain in reset,
@@ -240,7 +240,9 @@ An access ends with a two-cycle ERROR response, with no wait state before it, wh
 * it writes STAGE_PUSH while the buffer holds 128 entries, while a commit runs, or with an illegal target,
 * it writes COMMIT while a commit runs.
 
-A refused write changes nothing. An access that is already crossing when a ``clk``-domain reset starts may end OKAY or ERROR, because the acknowledge and the reset reach ``hclk`` through separate synchronizers. Either way the ``clk``-domain registers hold their reset values once the reset has ended, so a push that landed just before the reset is emptied with the rest of the buffer.
+The ERROR follows no wait state for an unmapped address or size, one wait state for an access while the ``clk`` domain is in reset, and the crossing's wait states for a write that the ``clk`` side refuses. A refused write changes nothing.
+
+A request that the slave raises while ``hresetn`` is low, or before its synchronized reset has cleared the request, does not reach the ``clk`` side, so a write cut by an ``hclk`` reset is performed exactly as issued or not at all. This and the STATUS read rule below come with the AHB slave fix, which ``tsu_eco2``, ``tsu_1600_meco`` and ``tsu_h2`` carry. ``tsu``, ``tsu_eco`` and ``tsu_1600`` lack it. On them a write whose first data cycle an ``hclk`` reset cuts, or a queued write whose request rises in the two ``hclk`` edges after ``hresetn`` falls, can be performed with the data on the bus at that edge, and a STATUS read right behind a STATUS write returns bits 1 and 2 from before the write. The integration notes (section "Register crossing wait states") give their guard's limits. An access that is already crossing when a ``clk``-domain reset starts may end OKAY or ERROR, because the acknowledge and the reset reach ``hclk`` through separate synchronizers. Either way the ``clk``-domain registers hold their reset values once the reset has ended, so a push that landed just before the reset is emptied with the rest of the buffer.
 
 Register map
 ------------
@@ -375,6 +377,8 @@ A counter write and a count in the same cycle leave the counter at zero. A count
 
 The uncorrectable-table flags (release 1.1) tell firmware which table to reload after a pipe's UNCORRECTABLE counter has moved. A flag is set by every uncorrectable half word that its table returns to the pipe's UNCORRECTABLE counter, also when that counter is saturated and when a counter write clears it in the same cycle. A flag is cleared only by a write of 1 to its bit and by a ``clk``-domain reset, and a flag that is set and cleared in the same cycle stays set. A counter write leaves the flags alone. Like the counters, a flag read that follows a lookup by a dozen ``clk`` cycles sees it. The frozen design and the kit-update design (releases 1.0) do not decode 0x070 and 0x074, so accesses there end with ERROR.
 
+A STATUS read returns the bits at the edge that ends its address phase, after the clears of a write whose data phase ends at that edge. A read whose address phase ends while the slave is still in reset takes them at the edge that ends its last wait state.
+
 STATUS bit 3 is set by the ``hclk`` edge that raises ``ahb_hreadyout`` to end a COMMIT write with OKAY, so a STATUS read issued right behind the write sees it. The ``clk`` side reports the commit until the later of two ``clk`` edges: the fourth after the one at which ``commit_done`` rises (one cycle after the commit ends, step 8), and the fourth after the ``hclk`` edge that set bit 3 (once the write's acknowledge has been released). Bit 3 is cleared at the third ``hclk`` edge after that. The commit's end is the later edge unless the commit is short and its readies come early, as for an empty commit whose readies rise in the first cycle of ``commit_valid``.
 
 .. list-table::
@@ -390,7 +394,7 @@ STATUS bit 3 is set by the ``hclk`` edge that raises ``ahb_hreadyout`` to end a 
      - Set for exactly 4 ``hclk`` cycles
      - Set for 3 ``hclk`` cycles when the first ``clk`` edge after the setting edge follows it within 125 ps, otherwise 4
 
-A ``clk``-domain reset clears bit 3 at the third ``hclk`` edge after ``lookup_ready`` falls, one cycle after bit 0 rises, and sets bit 2 at that edge if bit 3 was set. A COMMIT write that is still crossing when the reset starts can end OKAY as late as that edge. Bit 3 is then set for one cycle and cleared, with bit 2 set, at the next edge. A write that ends with ERROR sets neither bit. After the reset, bit 3 reads 0 until the next COMMIT write ends OKAY, whatever the first access to a ``clk``-domain register is. An ``hclk``-domain reset also clears bit 3, and a commit that runs on through it leaves bit 3 clear. These are the edges of the RTL. In silicon, a report or reset edge that meets an ``hclk`` edge can be taken one ``hclk`` cycle later. Bit 1 reads high while bit 0 is high, whatever its sticky state.
+A ``clk``-domain reset clears bit 3 at the third ``hclk`` edge after ``lookup_ready`` falls, one cycle after bit 0 rises, and sets bit 2 at that edge if bit 3 was set. A COMMIT write that is still crossing when the reset starts can end OKAY as late as that edge. Bit 3 is then set for one cycle and cleared, with bit 2 set, at the next edge. A write that ends with ERROR sets neither bit. After the reset, bit 3 reads 0 until the next COMMIT write ends OKAY, whatever the first access to a ``clk``-domain register is. An ``hclk``-domain reset also clears bit 3, and a commit that runs on through it leaves bit 3 clear. These are the edges of the RTL. In silicon, a report or reset edge that meets an ``hclk`` edge can be taken one ``hclk`` cycle later. Bit 1 is set in every cycle in which bit 0 is high, outside an ``hclk`` reset, so a write of 1 while bit 0 is high does not clear it.
 
 Resets
 ======
@@ -401,7 +405,7 @@ Resets
    * - Event
      - Effect
    * - ``clk``-domain reset
-     - Flushes lookups in flight (their results never appear), cuts a running commit, empties the staging buffer, clears CONTROL, CONTROL_ACTIVE, the staging registers and every counter, lowers ``commit_valid``, ``commit_done`` and ``lookup_ready``, and disarms both readies. Table contents stay. The ``hclk`` side sets STATUS bits 0 and 1 (and 2 if a commit ran), and answers accesses to ``clk``-domain registers with ERROR while bit 0 is set.
+     - Flushes lookups in flight. A result due in the first cycle in which ``lookup_ready`` is low still appears, whole, and later ones never do. The reset also cuts a running commit, empties the staging buffer, clears CONTROL, CONTROL_ACTIVE, the staging registers and every counter, lowers ``commit_valid``, ``commit_done`` and ``lookup_ready``, and disarms both readies. Table contents stay. The ``hclk`` side sets STATUS bits 0 and 1 (and 2 if a commit ran), and answers accesses to ``clk``-domain registers with ERROR while bit 0 is set.
    * - ``hclk``-domain reset
      - Abandons the AHB transfer in progress and clears STATUS. Lookups, the staging buffer, the counters and a running commit are left alone. A crossing in flight is performed exactly as issued or not at all.
 

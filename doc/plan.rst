@@ -90,7 +90,7 @@ Control port and crossings
 
 The AHB-Lite slave runs on ``hclk`` in the north-west corner, under its pins. STATUS and CONFIG are ``hclk``-domain registers and answer with no wait states. STATUS holds the live in-reset bit, the sticky reset-seen and commit-cut bits, and the commit-running bit, and software can read it while the ``clk`` domain is in reset. The other registers are in the ``clk`` domain.
 
-An access to a ``clk``-domain register crosses by a four-phase request and acknowledge handshake, with two-flop synchronizers on both sides. The held address, write data and write flag have no reset. The clk side captures them once, when the synchronized request rises, and ``ahb_hreadyout`` stays low until the acknowledge returns. After an ``hclk`` reset a new request waits until the synchronized acknowledge is low. A transfer cut by an ``hclk`` reset is therefore performed as issued or not at all.
+An access to a ``clk``-domain register crosses by a four-phase request and acknowledge handshake, with two-flop synchronizers on both sides. The held address, write data and write flag have no reset. The clk side captures them once, when the synchronized request rises, and ``ahb_hreadyout`` stays low until the acknowledge returns. After an ``hclk`` reset a new request waits until the synchronized acknowledge is low. The slave's reset acts two ``hclk`` edges after ``hresetn`` falls, and an edge in between can still raise a request with whatever a master in reset drives, so the request that the ``clk`` side sees is gated by ``hresetn`` and by the synchronized reset. A transfer cut by an ``hclk`` reset is therefore performed as issued or not at all. The gate came with the AHB slave fix (ahb_fix/), which ``tsu_eco2``, ``tsu_1600_meco`` and ``tsu_h2`` carry and the frozen RTL lacks.
 
 Each reset is asynchronous at its port and reaches its domain through a two-flop synchronizer. All flops take a synchronous reset from that output, because ASAP7 has no scan flop with an asynchronous reset. A ``clk``-domain reset flushes the pipeline, cuts a commit, clears the staging, control and counter state, disarms both readies and holds ``lookup_ready`` low. An ``hclk``-domain reset abandons the AHB transfer in progress and clears STATUS, and leaves lookups and a running commit alone.
 
@@ -168,7 +168,7 @@ The die is a 1.6:1 rectangle, long side east-west, and the core is derived from 
 
    core area = (standard-cell area + 17,576 um2) / 0.62
 
-The estimate before synthesis was 5,000 um2 of standard cells. The first synthesis (run r01) gave 5,257 um2 of cells and 693 um2 more for the scan flops, and with 9,556 taps the floorplan came to a core of 249.264 x 154.170 um (38,429 um2) and a die of 253.584 x 158.490 um, at 61.9% utilization. The outline is frozen at that die with the RTL.
+The estimate before synthesis was 5,000 um2 of standard cells. The outline is frozen with the RTL at the die that the synthesis with clock gates (run r03) gives: 4,668 um2 of cells, 695 um2 more for the scan flops and 9,504 taps and end caps come to a core of 245.808 x 152.010 um (37,365 um2) and a die of 250.128 x 156.330 um, at 62.1% utilization.
 
 The arrangement follows the data flow, from west to east, with pipe 0 in the north half and pipe 1 in the south half::
 
@@ -212,7 +212,7 @@ Tn and Bn are the two halves of hot table n and cold bank n, and c is the 12 um 
 
 No macro is rotated. ASAP7 is a FinFET process, whose SRAM bit cells can only be built with the fins in one direction, and R90 and R270 are not legal. The macros carry a 1.08 um halo, which leaves 9.8 um of rows in each 12 um table channel, about 1,520 um of row length per channel.
 
-The rows fit with little to spare. Across the core, four pairs take 4 x (2 x 16.72 + 12) = 181.8 um, and with the two bands the core must be at least 236.8 um wide. The core is 249.3 um wide, so the pairs are spread with about 3 um between them. Down the core, three rows take 126 um out of 154.2 um, which leaves 28.2 um for the two horizontal channels, about 14 um each. These channels take the hot read-data registers and the repeaters of the east-west buses, which run over the macros on M5 to M7 (the macros block M1 to M4). With fewer hot tables the hot rows get shorter, but the cold row still sets the width. Note that the rows set a floor under the die. Below about 3,900 um2 of standard cells the core can no longer hold them at 62%, and the die stays at 241.1 x 150.7 um with a lower utilization.
+The rows fit with little to spare. Across the core, four pairs take 4 x (2 x 16.72 + 12) = 181.8 um, and with the two bands the core must be at least 236.8 um wide. The core is 245.8 um wide, so the pairs are spread with about 3 um between them. Down the core, three rows take 126 um out of 152.0 um, which leaves 26.0 um for the two horizontal channels, 13.0 um each. These channels take the hot read-data registers and the repeaters of the east-west buses, which run over the macros on M5 to M7 (the macros block M1 to M4). With fewer hot tables the hot rows get shorter, but the cold row still sets the width. Note that the rows set a floor under the die. Below about 3,900 um2 of standard cells the core can no longer hold them at 62%, and the die stays at 241.1 x 150.7 um with a lower utilization.
 
 Pins
 ----
@@ -254,7 +254,7 @@ Pins
      - M5, M7
      - 33
 
-The east edge carries the results in the action stages' bit order. Each half runs from north to south with hot table 0 (valid, error, then data bits 0 to 113), the other hot tables in turn, and then the cold result (valid, error, data). Pins alternate between M4 and M6. On the frozen die the edge has 156.5 um between its 1 um corner keep-outs, which is 3,260 M4 tracks at 48 nm and 2,445 M6 tracks at 64 nm. The 580 pins on each layer take one track in every 5.6 on M4 and one in every 4.2 on M6, so the 1,160 result pins fit with room left for pin access.
+The east edge carries the results in the action stages' bit order. Each half runs from north to south with hot table 0 (valid, error, then data bits 0 to 113), the other hot tables in turn, and then the cold result (valid, error, data). Pins alternate between M4 and M6. On the frozen outline the result pins have 150.0 um between their 1 um keep-outs at the core's north and south edges, which is 3,125 M4 tracks at 48 nm and 2,344 M6 tracks at 64 nm. The 580 pins on each layer take one track in 5.4 on M4 and one in 4.0 on M6, so the 1,160 result pins fit with room left for pin access.
 
 Power grid
 ==========
@@ -406,7 +406,7 @@ The flags stay at the result stage rather than beside the counters, because the 
 The patch set
 -------------
 
-The released RTL, testbench and model stay in rtl/, tb/ and model/ unchanged. The change is a set of unified diffs in eco/ (rtl.patch, bench.patch and model.patch), and ``make eco2-sources`` applies them, in name order, to a copy in build/tsu_eco2/src with file lists that name the copy. eco/design.json is the patched design's description for sign-off, and signoff/tsu_eco2.toml its configuration, with the locked limits of the frozen design.
+The released RTL, testbench and model stay in rtl/, tb/ and model/ unchanged. The change is a set of unified diffs in eco/ (rtl.patch, bench.patch and model.patch), and ``make eco2-sources`` applies them, in name order, to a copy in build/tsu_eco2/src with file lists that name the copy, followed by the AHB slave fix in ahb_fix/ (rtl.patch and bench.patch). The ECO therefore carries both changes. eco/design.json is the patched design's description for sign-off, and signoff/tsu_eco2.toml its configuration, with the locked limits of the frozen design.
 
 Deriving the netlist change
 ---------------------------
@@ -414,7 +414,7 @@ Deriving the netlist change
 No tool computes the patch, so it is derived by script, and no netlist is edited by hand.
 
 #. The patched RTL goes through the frozen design's own synthesis script (``make eco2-synth``). Register names follow the RTL, so every unchanged register keeps its name.
-#. flow/eco2_patch.py reads both synthesis netlists and compares every endpoint (register data, clock-gate enables, macro inputs and output ports) by simulating both from the same random register, port and macro values, 8 rounds of 65,536 patterns. A register whose next state differs in any pattern is changed, and a register that only the patched netlist holds is new.
+#. flow/eco2_patch.py reads both synthesis netlists and compares every endpoint (register data, clock-gate enables, macro inputs and output ports) by simulating both from the same random register, port and macro values, 8 rounds of 65,536 patterns. A register whose next state differs in any pattern is changed, and a register that only the patched netlist holds is new. A change that only a rare pattern shows is missed, such as the AHB slave fix's STATUS read right behind a STATUS write, which needs some thirty port and register bits at once. The make rule names such registers (the two read data bits of STATUS bits 1 and 2), and the equivalence check of the finished netlist finds any that is left out.
 #. The script takes the changed and new registers' fan-in cones from the patched netlist, up to registers, macros and ports, and writes them as a patch for the layout (build/tsu_eco2/patch/patch.tcl). The cones' gates get new names, the registers keep theirs.
 #. The ECO stage removes the cells that the old cones leave without a load.
 
@@ -512,12 +512,14 @@ The change sits at the D input of the ten S7 error registers, which need at leas
 The change
 ----------
 
-D_new = D_old OR (D of the S7 valid register AND NOT live), where both D nets already carry the reset and NOT live is the live snapshot register's QN. flow/meco.tcl takes, for each error register, the AND2 and the OR2 of the nearest cluster that has both, and a BUFx2 beside the snapshot register, so that QN, which also starts the late accept paths, sees only one more input. It moves revision bit 0's readers to its TIEHI, removes the wires of every net whose pins changed and routes them again incrementally. It adds, removes, moves and resizes no cell and stops if any cell moved. The locked limits hold base layers, clock tree, ports, pins, pin order and outline to the grade's final DEF.
+D_new = D_old OR (D of the S7 valid register AND NOT live), where both D nets already carry the reset and NOT live is the live snapshot register's QN. flow/meco.tcl takes, for each error register, the AND2 and the OR2 of the nearest cluster that has both, and a BUFx2 beside the snapshot register, so that QN, which also starts the late accept paths, sees only one more input. It moves revision bit 0's readers to its TIEHI, removes the wires of every net whose pins changed and routes them again incrementally.
+
+The same change carries the AHB slave fix in eight more spare cells. STATUS read data bits 1 and 2 take the sticky registers' own D nets, which already hold a write's clears with a set winning: bit 1 becomes D AND (NOT ``clk_reset_seen`` OR its D), and bit 2 D AND (NOT ``commit_cut`` OR its D OR ``ahb_haddr[2]``), the last term keeping a CONFIG read as it was. These use an INVx2, two NOR2x1, the OR2x2, the AOI22x1 and the other INVx2 of the cluster nearest the read data registers. The request's first synchronizer stage takes NOR2(NAND2(request, ``hresetn``), ``hclk_reset``) from the cluster nearest that stage, with ``hclk_reset`` from the QN of the reset synchronizer's last stage. It adds, removes, moves and resizes no cell and stops if any cell moved. The locked limits hold base layers, clock tree, ports, pins, pin order and outline to the grade's final DEF.
 
 Release 1.4: two-table derivative
 =================================
 
-The specification accepts 2 to 4 hot tables. ``tsu_h2`` is the block with two, in an outline of its own, at 690 ps on the updated kit. Its sources are release 1.1's patched RTL with the grade's revision patch and the metal change's patches, then the derivative's own patches in h2/. The RTL patch adds a top module ``tsu_h2`` that only instantiates ``tsu`` with ``HOT_TABLES`` = 2 as ``u_tsu``, and sets the metal revision back to 0, so CONFIG reads 0x02. Synthesis, the equivalence check, the sign-off's design and the bench all take ``tsu_h2`` as the top, and no tool overrides a parameter. The released levels keep their sources and layouts.
+The specification accepts 2 to 4 hot tables. ``tsu_h2`` is the block with two, in an outline of its own, at 690 ps on the updated kit. Its sources are release 1.1's patched RTL with the grade's revision patch and the metal change's patches, the AHB slave fix among them, then the derivative's own patches in h2/. The RTL patch adds a top module ``tsu_h2`` that only instantiates ``tsu`` with ``HOT_TABLES`` = 2 as ``u_tsu``, and sets the metal revision back to 0, so CONFIG reads 0x02. Synthesis, the equivalence check, the sign-off's design and the bench all take ``tsu_h2`` as the top, and no tool overrides a parameter. The released levels keep their sources and layouts.
 
 Size
 ----

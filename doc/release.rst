@@ -2,10 +2,38 @@
 Releases
 ========
 
+AHB slave fix
+=============
+
+The levels that are handed over, ``tsu_eco2``, ``tsu_1600_meco`` and ``tsu_h2``, carry a fix of two faults of the AHB-Lite slave (design review, findings M3 and M4). A write cut by an ``hclk`` reset could be performed with the data that the master drove in reset, because the slave raises the crossing request in the two ``hclk`` edges before its synchronized reset acts. The request that the ``clk`` side sees is now gated by ``hresetn`` and by the synchronized reset. A STATUS read right behind a STATUS write returned bits 1 and 2 as they were before the write, and it now takes that write's clears, with a set at the same edge still winning. The fix is the patch set in ahb_fix/ (RTL and testbench). ``tsu``, ``tsu_eco`` and ``tsu_1600`` are the bases of the three levels' changes and keep the faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - How the fix is taken
+     - Setup and hold after it (run r26)
+   * - ``tsu_eco2``
+     - In its functional ECO on the kit-update layout, whose patch now holds the slave's changed cones as well as the flag registers: 78 cells removed and 234 added, 99.84% of the standard cells retained
+     - +47.0 ps, +8.3 ps
+   * - ``tsu_1600_meco``
+     - In its metal change, with 8 more spare cells (38 in use, 1,040 left): the two STATUS read data bits in cluster c50 and the gated request in cluster c68. No cell is added, moved or resized, 110 nets change pins and 176 are rerouted, on the masks M1 to M7
+     - +31.9 ps, +9.4 ps
+   * - ``tsu_h2``
+     - In its RTL, by a new layout from synthesis to GDS
+     - +61.7 ps, +9.5 ps
+
+Each changed netlist is proved equal to its fixed RTL (``make eco2-equivalence``, ``make meco-equivalence``, ``make h2-equivalence``). The bench runs ``hclk_reset_write`` and ``status_clear_read`` pass on all three levels and fail on their RTL without the fix (doc/verification.rst, section "AHB slave fix"). Run r25 signed off the three levels in the project's folder with every check but ``record``, and ``frozen`` on ``tsu_eco2`` until its exceptions were written again from the rebuilt ECO's log. Run r26 then took all six levels from a clean clone through one ``make signoff --record``.
+
+Open points:
+
+* The fix holds while ``hresetn`` is low at two ``hclk`` edges or more, as the interface requires. A scratch run with ``hresetn`` low at one edge only let the request raised at that edge cross.
+* The release 1.1 ECO's patch script finds changed registers by random simulation, which never reaches a STATUS read right behind a STATUS write, so its make rule names the two read data registers of that case. The equivalence check of the finished netlist stands behind that list.
+
 Release 1.4
 ===========
 
-Release 1.4 adds ``tsu_h2``, the block with two hot tables a pipe, for a chip that needs the smaller part. It carries release 1.3's function, the metal change's error bit included, with the metal revision back at 0, and it is a layout of its own from synthesis to GDS on the updated kit at 1.45 GHz, in an outline of its own with the tables in two rows that follow the pipes and spare clusters as the grade has them. The plan's section "Release 1.4: two-table derivative" gives its size, floorplan and freeze, and the integration notes' section "Release 1.4: the two-table derivative tsu_h2" what the chip sees. ``tsu``, ``tsu_eco``, ``tsu_eco2``, ``tsu_1600`` and ``tsu_1600_meco`` keep their inputs, layouts and recorded figures.
+Release 1.4 adds ``tsu_h2``, the block with two hot tables a pipe, for a chip that needs the smaller part. It carries release 1.3's function, the metal change's error bit included, with the metal revision back at 0, and it is a layout of its own from synthesis to GDS on the updated kit at 1.45 GHz, in an outline of its own with the tables in two rows that follow the pipes and spare clusters as the grade has them. The plan's section "Release 1.4: two-table derivative" gives its size, floorplan and freeze, and the integration notes' section "Release 1.4: the two-table derivative tsu_h2" what the chip sees. ``tsu``, ``tsu_eco`` and ``tsu_1600`` keep their layouts and recorded figures, and ``tsu_eco2`` and ``tsu_1600_meco`` change only by the AHB slave fix.
 
 Contents
 --------
@@ -31,26 +59,26 @@ The layout is build/tsu_h2/final/, and ``make views`` builds its views into buil
 Size, outline and spare cells
 -----------------------------
 
-The first synthesis gave 20,368 cells against the plan's 19,000, and the routed layout has 33,898 placed instances against 37,000: the two macro rows cut the rows into 2,138 segments, where ``tsu``'s three cut 4,443, so the taps are 5,195, not the 9,600 that the plan kept (design review, finding J5). The outline is 239.328 x 149.580 um, 35,798.7 um2, the smallest 1.6:1 die of whole rows that holds two rows of four table pairs with the west and east bands of 25 um. It was fixed with the RTL patch when placed timing met the period (run r20), and it joins the locked limits as a goal on ``die_area_um2``.
+The first synthesis gave 20,368 cells against the plan's 19,000, and the routed layout 33,898 placed instances against 37,000 (33,584 with the AHB slave fix): the two macro rows cut the rows into 2,138 segments, where ``tsu``'s three cut 4,443, so the taps are 5,195, not the 9,600 that the plan kept (design review, finding J5). The outline is 239.328 x 149.580 um, 35,798.7 um2, the smallest 1.6:1 die of whole rows that holds two rows of four table pairs with the west and east bands of 25 um. It was fixed with the RTL patch when placed timing met the period (run r20), and the locked limits hold it as a goal on ``die_area_um2``.
 
-Release 1.3's spare rules left the north-west corner one cluster short in this outline (four clusters over 957 um2, run r20), since the tiles carry their count from one to the next. The derivative's settings set a floor of one cluster per 200 um2 of free row area in the east band and the north-west corner, and flow/spares.tcl fills both regions up to it. The grade sets no floor, so its clusters stay as they were. Run r21 has 77 clusters and 1,078 cells, 3.18% of the placed instances, one per 177 um2 in the east band, 191 um2 in the corner and 309 um2 elsewhere, with no standard cell more than 19.3 um from a cluster.
+Release 1.3's spare rules left the north-west corner one cluster short in this outline (four clusters over 957 um2, run r20), since the tiles carry their count from one to the next. The derivative's settings set a floor of one cluster per 200 um2 of free row area in the east band and the north-west corner, and flow/spares.tcl fills both regions up to it. The grade sets no floor, so its clusters stay as they were. The layout has 77 clusters and 1,078 cells, 3.21% of the placed instances, one per 177 um2 in the east band, 191 um2 in the corner and 309 um2 elsewhere, with no standard cell more than 19.3 um from a cluster.
 
 Sign-off
 --------
 
-Run r21 signed off ``tsu_h2`` in the project's folder with every check but ``record``. A first clean-clone ``make signoff --record`` (run r22) failed the derivative's bench for lack of its vectors, which only ``make h2-function`` made; ``make signoff`` now makes them first. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit ff6885a (run r23) then rebuilt all six levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 3,852 s. All six end SIGNOFF PASS, every own check passes, the 90 recorded rows of the five earlier levels stay as they were, and 18 rows of ``tsu_h2`` were added. ``signoff run signoff/tsu_h2.toml --release -j 4`` then passed in that clone (run r24).
+Run r21 signed off ``tsu_h2`` in the project's folder with every check but ``record``. A first clean-clone ``make signoff --record`` (run r22) failed the derivative's bench for lack of its vectors, which only ``make h2-function`` made; ``make signoff`` now makes them first. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit ff6885a (run r23) then rebuilt all six levels and ran the sign-off command, three runs at a time, and the project's own checks and simulations on each, in 3,852 s. All six end SIGNOFF PASS, every own check passes, the 90 recorded rows of the five earlier levels stay as they were, and 18 rows of ``tsu_h2`` were added. ``signoff run signoff/tsu_h2.toml --release -j 4`` then passed in that clone (run r24). The derivative was laid out again with the AHB slave fix, and the figures below are those of run r26.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``tsu_h2`` (run r23)
+     - ``tsu_h2`` (run r26)
    * - setup WNS, func at SS, TT and FF
-     - +81.6, +159.0, +197.2 ps
+     - +61.7, +145.9, +190.8 ps
    * - setup WNS, shift at SS
-     - +290.8 ps
+     - +289.1 ps
    * - hold WNS at SS, TT and FF
-     - +27.0, +15.8, +9.3 ps
+     - +29.6, +16.1, +9.5 ps
    * - latency, hot, local cold, remote cold; results per pipe per 1,000 cycles
      - 7, 7, 7; 2,500
    * - CONFIG on the RTL and the routed netlist
@@ -58,15 +86,15 @@ Run r21 signed off ``tsu_h2`` in the project's folder with every check but ``rec
    * - static IR drop, VDD and VSS
      - 2.15%, 2.02%
    * - workload power
-     - 154.92 mW
+     - 154.74 mW
    * - synthesized cells, placed instances, utilization, SLVT share
-     - 20,325 (as the size check counts them), 33,898, 49.1%, 3.16%
+     - 20,361 (as the size check counts them), 33,584, 49.1%, 0.27%
    * - coverage; mutants caught
      - 100%, 100%; 28 of 30, 20 of 20
    * - router DRC over the whole die; register proof points
      - 0; 8,959
    * - DRC sample
-     - 72 of 360 windows, 45,364 markers in 13 stock rules, none judged
+     - 72 of 360 windows, 45,146 markers in 13 stock rules, none judged
 
 The two mutant survivors are discussed in the design review, section "Release 1.4 review". The bench, model, coverage, mutant runs and the proofs at two tables found nothing to fix in the RTL, so h2/rtl.patch holds only the top module and the revision bit.
 
@@ -87,10 +115,10 @@ CI took 3,621 s on commit 360e2e0 because the sign-off command's function checks
 Known to be open
 ----------------
 
-* ``die_area_um2`` of ``tsu_h2`` is still to join its locked limits as a goal, at 35,798.7 um2 (239.328 x 149.580 um). Release 1.4 waits only for that.
+* ``die_area_um2`` of ``tsu_h2`` is now a goal in its locked limits (at most 35,799 um2), and run r26 meets it with 35,798.7 um2. Release 1.4 is not yet declared with a commit of its own.
 * The grade's empty row sites and their GATE.S.1 markers stay in ``tsu_1600`` and ``tsu_1600_meco``, since filling them changes base layers. ``make h2-fill-check`` keeps them out of ``tsu_h2``.
 * The sign-off's mutant check of ``tsu_h2`` counts two survivors. ``make h2-drop-sim-mutant`` kills the window-drop adder's. The other, ``w1_fill`` stuck at 1 in the load of ``w1_cold``, was judged equivalent at the ports from the RTL alone, with no tool's proof.
-* The spare clusters of ``tsu_h2`` take 3.18% of its instances, above the grade's 2.16%, because the channels need clusters for the 20 um reach whatever the cell count.
+* The spare clusters of ``tsu_h2`` take 3.21% of its instances, above the grade's 2.16%, because the channels need clusters for the 20 um reach whatever the cell count.
 * The DRC deck samples 72 of the derivative's 360 windows, as it does a fifth of the other levels.
 * Release 1.3's open items still stand, but for the untraced GATE.S.1 markers and CI's time, which this release settles: the metal change touches all masks from M1 to M7, a sequential change needs base layers, the sign-off's mutant check of ``tsu_1600`` counts the AHB settle-counter survivor, and release 1.2's items (the DRC sample, ``scan_en`` held at 0 in the netlist proofs, the equivalence check's missing answer on a decoder-cone fault, the set-wins-over-clear rule checked short of the ports, and power and drop resting on the SRAMs' typical-only views).
 

@@ -247,6 +247,20 @@ The locked bench takes the phase-drop counters to their top, and the window-drop
 
 With ``WINDOW_DROP_H2`` defined the same bench drives ``tsu_h2``, with two hot tables and the error bit of a lookup to a table that is not live expected high (``make h2-drop-sim``, 746,531 cycles). ``make h2-drop-sim-mutant`` forces bit 11 of pipe 0's window-drop adder to 0, the sign-off's surviving mutant of ``tsu_h2``, and the run must fail on reads of ``P0_WINDOW_DROPS`` alone.
 
+AHB slave fix
+-------------
+
+The fix in ahb_fix/ has two runs of its own in the bench patch ahb_fix/bench.patch. Make applies it with the RTL fix to the sources of ``tsu_eco2`` and ``tsu_1600_meco``, and so to those of ``tsu_h2``, which are built on the metal change's. Each bench already has the sign-off's twelve runs, so both go into the two ``hclk_reset`` entries of those levels' design descriptions (``+test=hclk_reset,hclk_reset_write,status_clear_read``).
+
+``+test=hclk_reset_write`` cuts writes with ``hresetn``, and after each cut the register must read 0 or the written value:
+
+* ``cut_first_data_cycle``: a write to STAGE_DATA0 and one to CONTROL, each with ``hresetn`` falling 0.001, 0.3, 0.6, 0.8 and 1.0 ns after the edge that ends the write's address phase. The master then drives IDLE and the complement of the write data, and ``hresetn`` stays low for three ``hclk`` edges.
+* ``cut_queued_write``: a write to STAGE_DATA1 followed back to back by one to STAGE_DATA0, with ``hresetn`` falling 0.001 to 1.981 ns into the second write's second data cycle in twelve trials. The first write must end OKAY.
+
+``+test=status_clear_read`` reads STATUS right behind a zero-wait STATUS write, with the read's address phase in the write's data phase. ``bit1_clear_read`` writes 0x2 after a ``clk`` reset and must read 0x0. ``bit2_clear_read`` cuts an empty commit with a ``clk`` reset, so STATUS reads 0x6, then writes 0x4 and must read 0x2, and writes 0x2 and must read 0x0.
+
+``make ahb-fix-bench-bad``, ``make meco-ahb-fix-bench-bad`` and ``make h2-ahb-fix-bench-bad`` run both tests in the team's four-state simulator on the level's sources, where every check must pass, and on a copy with ahb_fix/rtl.patch taken out. On the copy the runs must fail in these four checks alone: all ten first-cycle cuts leave the data that the master drove in reset, at least one queued cut does, and each STATUS read returns its bit still set (``STATUS read right behind a write of 0x00000002 reads 0x00000002, expected 0x00000000``). Without the fix the queued cut leaves that data in 10 to 12 of the 12 trials at 690 ps and in all 12 at 625 ps, over the 13 ``hclk`` phases that ``+seed`` 1 to 13 set. Each target takes under a second.
+
 Release 1.1: uncorrectable-table flags
 ======================================
 
@@ -511,6 +525,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``eco2-model-selftest``, ``eco2-function``
    * - The extra simulator runs ("Runs outside the sign-off") with their bad cases
      - ``eco2-bench-base``, ``eco2-bench-bad``, ``eco2-counter-sim``, ``eco2-counter-sim-bad``, ``eco2-flags-sim``, ``eco2-flags-sim-bad``
+   * - The AHB slave fix's runs on the RTL without the fix
+     - ``ahb-fix-bench-bad``
 
 .. list-table:: RTL checks of the grade and its metal change (``make test-function-grade``)
    :header-rows: 1
@@ -521,6 +537,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``grade-function``, ``grade-ahb-sim``, ``grade-ahb-sim-bad``, ``grade-ahb-sim-mutant``, ``commit-answer-sim``, ``commit-answer-sim-bad``
    * - Release 1.3: the metal change's patched model, the sign-off command's lock, design and bench checks on its patched RTL, and its testbench on the grade's RTL and on a copy with the draft's reset term, both of which must fail in the new checks alone
      - ``meco-model-selftest``, ``meco-function``, ``meco-bench-base``, ``meco-bench-bad``
+   * - The AHB slave fix's runs on the metal change's RTL without the fix
+     - ``meco-ahb-fix-bench-bad``
 
 .. list-table:: RTL checks of the two-table derivative (``make test-function-h2``)
    :header-rows: 1
@@ -535,6 +553,8 @@ CI runs ``make test`` through ``.ci/run``, which installs make and Python 3 wher
      - ``h2-bench-bad``, ``h2-bench-target-bad``
    * - Four-state reset through the top ``tsu_h2``, the window-drop counters at their top, and the sign-off's surviving mutant, each with its bad case
      - ``h2-reset-sim``, ``h2-reset-sim-bad``, ``h2-drop-sim``, ``h2-drop-sim-mutant``
+   * - The AHB slave fix's runs on the derivative's RTL without the fix
+     - ``h2-ahb-fix-bench-bad``
 
 .. list-table:: Layout of the released levels (``make test-layout``)
    :header-rows: 1
