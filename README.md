@@ -80,7 +80,7 @@ doc/release.rst lists every open item, and doc/verification.rst says what each p
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs seven branches side by side: the RTL checks in four (the block's, release 1.1's, the grade's with its metal change's, and the two-table derivative's, each with the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures, and `tsu_h2` from synthesis through detailed routing with its floorplan check, gate, early check, equivalence check, scan shift, spare and fill checks and size checks. Last come the checks that read every level: the grade's footprint, the derivative's bad cases, the window-drop counters on a routed netlist, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 0391676 with an empty HOME in 929 s (15.5 minutes), alone on this session's machine. Seen by a process list read every 5 s, so within about 10 s: the kit and sources took the first 20 s; then the grade's RTL checks ended at 3 min 5 s, the derivative's layout at 3 min 50 s, the block's and the derivative's RTL checks at 4 min 55 s, the grade's layout at 5 min 5 s, release 1.1's RTL checks at 5 min 25 s and the released levels' layout, the longest branch, at 9 min; the checks that read every level took the last 6 min 30 s, most of it the views of six levels and the register proof. On earlier machines commit 360e2e0 took 3,621 s with the RTL checks one after the other, and commit 9193d5c 876 s.
+The test command is `make test`, which CI runs through `.ci/run`. It builds the updated kit and the patched sources, then runs seven branches side by side: the RTL checks in four (the block's, release 1.1's, the grade's with its metal change's, and the two-table derivative's, each with the reference model, the sign-off command's function checks and the simulations), the three released levels at full size through detailed routing with their gates, early checks, proofs and own checks, the 1.6 GHz grade from synthesis through detailed routing with its gate, early checks, equivalence check, scan shift and spare check, followed by its metal change with the same proofs and its figures, and `tsu_h2` from synthesis through detailed routing with its floorplan check, gate, early check, equivalence check, scan shift, spare and fill checks and size checks. Last come the checks that read every level: the grade's footprint, the derivative's bad cases, the window-drop counters on a routed netlist, the register proof, the whole-die DRC count and the hand-off views. The full list is in doc/verification.rst, section "Continuous integration". CI passed on a clean clone of commit 848646f with an empty HOME in 1,235 s (20.6 minutes), alone on this session's machine, with the AHB slave fix's bad cases in the three RTL branches that carry it. On commit 0391676 it took 929 s on the previous session's machine, and a process list read every 5 s gave each branch's end, within about 10 s: the kit and sources took the first 20 s; then the grade's RTL checks ended at 3 min 5 s, the derivative's layout at 3 min 50 s, the block's and the derivative's RTL checks at 4 min 55 s, the grade's layout at 5 min 5 s, release 1.1's RTL checks at 5 min 25 s and the released levels' layout, the longest branch, at 9 min; the checks that read every level took the last 6 min 30 s, most of it the views of six levels and the register proof. On earlier machines commit 360e2e0 took 3,621 s with the RTL checks one after the other, and commit 9193d5c 876 s.
 
 | Target | What it does |
 |---|---|---|
@@ -99,6 +99,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It builds the 
 | `make h2-sources`, `make h2`, `make h2-report` | release 1.4's patched sources in `build/tsu_h2/src/`, the two-table derivative from synthesis to GDS in `build/tsu_h2/`, and its figures |
 | `make h2-function`, `make h2-equivalence`, `make h2-scan-sim`, `make h2-spare-check`, `make h2-fill-check`, `make h2-signoff-checks` | the derivative's function checks (after `make h2-vectors`, which makes its vectors at two tables), its netlist against its RTL, its scan shift, spare clusters, filled rows and own sign-off checks |
 | `make drop-sim`, `make h2-drop-sim` | the window-drop counters taken to their top through the ports |
+| `make ahb-fix-bench-bad`, `make meco-ahb-fix-bench-bad`, `make h2-ahb-fix-bench-bad` | the AHB slave fix's bench runs on a fixed level, and on its RTL without the fix, where they must fail |
 | `make views` | the hand-off views of all six designs in `build/views/`, with their checks |
 | `make model` | both model checks of the commit protocol (outside CI, about two minutes) |
 | `make signoff` | every level from a clean build to GDS, its whole sign-off run (three at a time), then the project's checks and simulations |
