@@ -412,7 +412,7 @@ Resets
 First accepted cycle after each reset:
 
 * ``clk``: the first cycle in which ``lookup_ready`` is high. It is at least 34 cycles after ``rst_n`` rises, and lookups and armed readies are accepted from that cycle on.
-* ``hclk``: a transfer may start in the first cycle after ``hresetn`` rises. Its address phase is recorded even while the slave is still in reset, ``ahb_hreadyout`` is held low in its data phase, and it is performed when the slave leaves reset. ``ahb_hreadyout`` is high during reset, from the second ``hclk`` edge after ``hresetn`` falls.
+* ``hclk``: a transfer may start in the first cycle after ``hresetn`` rises. Its address phase is recorded even while the slave is still in reset, ``ahb_hreadyout`` is held low in its data phase, and it is performed when the slave leaves reset. ``ahb_hreadyout`` is high during reset, from the second ``hclk`` edge after ``hresetn`` falls, or from the third when an access to a ``clk``-domain register is waiting at the fall, ``ahb_hready`` stays low and the acknowledge does not end the access first.
 * ``clk``-domain registers: an access is accepted once STATUS bit 0 reads 0, which the ``hclk`` side sees a few ``hclk`` cycles after ``lookup_ready`` rises.
 
 Test ports
